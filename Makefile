@@ -161,7 +161,11 @@ $(PART)/5_2_route.odb: $(PART)/5_1_repair.odb flow/mfsr_part/detail_route.tcl
 $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb flow/mfsr_part/route_eco.tcl scripts/route_eco_nets.tcl
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_3_eco.log flow/mfsr_part/route_eco.tcl
 
-$(PART)/6_final.odb: $(PART)/5_2_route.odb flow/mfsr_part/finish.tcl
+# setup, hold and slews repaired on the extracted route, and the touched nets routed again
+$(PART)/5_4_repair.odb: $(PART)/5_3_eco.odb flow/mfsr_part/route_repair.tcl
+	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_4_repair.log flow/mfsr_part/route_repair.tcl
+
+$(PART)/6_final.odb: $(PART)/5_4_repair.odb flow/mfsr_part/finish.tcl
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/6_final.log flow/mfsr_part/finish.tcl
 
 # GDS, streamed by KLayout from the DEF with the kit's cell layouts

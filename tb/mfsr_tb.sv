@@ -201,6 +201,12 @@ module mfsr_tb;
     presetn = 0;
   end
 
+  // the partitions take the core reset through register stages of the top that have no
+  // reset of their own, so in gate-level runs their assertions stay off until rst_n has
+  // been held long enough to reach every partition
+  initial
+    $assertoff;
+
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -1267,6 +1273,7 @@ module mfsr_tb;
     repeat (7)
       @(posedge clk);
     #(clk_period * 0.4);
+    $asserton;
     rst_n = 1;
     repeat (20)
       @(posedge clk);

@@ -92,7 +92,7 @@ set stack_pitch [expr {$macro_width + $channel_width}]
 set row_width [expr {[llength $stack_order] * $stack_pitch}]
 set row_start [expr {$core_margin + ($core_width - $row_width) / 2 + $channel_width}]
 set row_start [expr {round($row_start / $site_width) * $site_width}]
-set stack_bottom [expr {$core_margin + floor(($core_height - 2 * $macro_height) / $grid) * $grid}]
+set stack_bottom [expr {$core_margin + floor(($core_height - 2 * $macro_height - $macro_gap) / $grid) * $grid}]
 
 set stacks {}
 foreach stack $stack_order {
@@ -121,7 +121,7 @@ foreach stack $stack_order {
   set x [expr {$row_start + $index * $stack_pitch}]
   foreach macro $members {
     if {[regexp $high_pattern [$macro getName]]} {
-      set y [expr {$stack_bottom + $macro_height}]
+      set y [expr {$stack_bottom + $macro_height + $macro_gap}]
     } else {
       set y $stack_bottom
     }
@@ -270,7 +270,7 @@ foreach stack $stack_order {
   set y0 [expr {$middle - $window_height / 2}]
   set y1 [expr {$middle + $window_height / 2}]
   set channel_y0 [expr {$stack_bottom - $macro_halo}]
-  set channel_y1 [expr {$stack_bottom + 2 * $macro_height}]
+  set channel_y1 [expr {$stack_bottom + 2 * $macro_height + $macro_gap}]
   puts [format "capture %-12s %4d cells, %4d flops, %.1f um2, window (%.2f %.2f) (%.2f %.2f)" $stack [llength $members] $flops $area $x0 $y0 $x1 $y1]
 
   # the rest of the channel stays free for the macro pins and their hold buffers

@@ -12,10 +12,12 @@ set_propagated_clock [all_clocks]
 # second repair on global route parasitics
 # after the hold repair and the incremental route of the first round, a placement buffer
 # (BUFx2) drove 64 loads at 471 ps and 951 ps slews appeared, so the nets are repaired again
-# and setup after them, with hold checked last
+# and setup after them, with hold checked last. On the extracted route, long nets of fanout
+# buffers gained up to 90 ps of wire delay and 345 pins broke the slew limit, so both repairs
+# keep a margin here
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

@@ -21,6 +21,9 @@ set stack_patterns {
 }
 set high_pattern {\.u_high\.}
 set channel_width 8.1
+# the upper macro's rd_out[0] lies 0.048 um above its lower edge, within M4 spacing of the
+# lower macro's obstruction, so the two halves of a stack stand one row grid apart
+set macro_gap 2.16
 set macro_halo 1.08
 set capture_density 0.5
 
