@@ -674,6 +674,12 @@ driven from ``scan_en`` without inversion. Without the exception, the 500 ps out
 port and the 470 ps inside the partition would leave nothing for the 300 to 370 um of spine
 wire to the partitions of columns 1 and 2.
 
+The top's flow times both modes with one set of constraints: the functional constraints, then
+``constraints/mfsr_top.flow.sdc``. That file leaves ``scan_en`` and ``test_mode`` free and restores
+hold from the scan inputs, so that hold repair covers every shift path, also the one from a scan
+input to the first flop of a chain. Setup from the scan inputs stays false there, because shift
+gives it 10 ns.
+
 Clock gates are instantiated through ``clock_gate`` (``ICGx1_ASAP7_75t_R``), one in each
 ``sad_lane``, ``halfpel_interp``, ``refine_sad``, ``fusion_acc`` and ``blk_out``, which makes 8 per
 partition at ``CANDIDATES`` = 4. The test enable of each is the ``scan_en`` pin. The partition
@@ -964,6 +970,12 @@ inside a partition and 2.2% in the top (finding R10), because the drops of the t
 the macro row of a partition draws about 2.6 W/mm2. Each macro counts 3 mW at full load on top of
 its simulated power, 42 mW per partition.
 
+The top's rows stop one row (0.27 um) short of the partitions. The M1 and M2 rails lie centred
+on the rows' edges, and the partitions' obstructions reach their spine edges, so rails at the
+spine's outer edges would overlap them. The bump sites alternate between VDD and VSS on a
+21.6 um grid, so that the sites of one net are 43.2 um apart. Each site is fed at three heights on
+every M9 strap of its net under its 16 um pad, and a point beyond the end of a strap is left out.
+
 Routing
 ~~~~~~~
 
@@ -974,6 +986,16 @@ windows kept about 170 overflows. Timing is repaired twice on the global route, 
 buffers of the first round and their legalization open new misses. Detailed route writes its
 violations after every pass. The nets that it leaves in violation then lose their wires and are
 routed again on the routed database (stage ``5_3_eco``), ahead of fill and extraction.
+
+The top's repairs work to margins taken from ``top_route_2`` and its sign-off. Hold between the
+top's registers is repaired to 30 ps, since the worst hold at the fast corner fell by 15.8 ps from
+the global route to sign-off and flat timing read 12.5 ps less again. Paths from the input ports
+and into scan inputs are repaired to 10 ps. An input port path has 400 to 450 ps outside the top,
+so every picosecond of hold delay at the fast corner costs it about two of setup at the slow corner,
+and with 30 ps nearly every scan link would take a hold buffer, while the scan links met
+sign-off with 10 ps. Slew is repaired to 40% under the limit and capacitance to 20% under it,
+since on the final database of ``top_route_2`` the long spine nets carried 1.25 to 1.6 times the
+slew of the placement estimate once extracted. Wires are buffered at 100 um at most.
 
 References
 ----------

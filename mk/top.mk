@@ -4,6 +4,7 @@
 PART_VIEWS ?= $(PART)
 PART_VIEW_FILES := $(PART_VIEWS)/mfsr_part.lef $(foreach c,slow fast,$(PART_VIEWS)/mfsr_part_$(c).lib)
 TOP_SCRIPTS := flow/common.tcl flow/mfsr_top/setup.tcl
+TOP_SDC := constraints/mfsr_top.func.sdc constraints/mfsr_top.flow.sdc
 
 .PHONY: top-floorplan top-place top-cts top-route top-final top-bumps
 
@@ -29,25 +30,25 @@ $(TOP)/power_sources.toml: $(TOP)/2_floorplan.odb flow/mfsr_top/bump_sites.tcl
 
 # placement and scan stitch
 $(TOP)/3_1_global.odb: $(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/mfsr_top/global_place.tcl \
-  scripts/top_scan_stitch.tcl constraints/mfsr_top.func.sdc
+  scripts/top_scan_stitch.tcl $(TOP_SDC)
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/3_1_global.log flow/mfsr_top/global_place.tcl
 
-$(TOP)/3_place.odb: $(TOP)/3_1_global.odb flow/mfsr_top/detail_place.tcl constraints/mfsr_top.func.sdc
+$(TOP)/3_place.odb: $(TOP)/3_1_global.odb flow/mfsr_top/detail_place.tcl $(TOP_SDC)
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/3_place.log flow/mfsr_top/detail_place.tcl
 
 # clock tree and repair at both corners
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(FAST_LIBS) flow/mfsr_top/cts.tcl constraints/mfsr_top.func.sdc
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(FAST_LIBS) flow/mfsr_top/cts.tcl $(TOP_SDC)
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/4_cts.log flow/mfsr_top/cts.tcl
 
 # routing
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/mfsr_top/global_route.tcl constraints/mfsr_top.func.sdc
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/mfsr_top/global_route.tcl $(TOP_SDC)
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/5_1_grt.log flow/mfsr_top/global_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/mfsr_top/detail_route.tcl
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/5_2_route.log flow/mfsr_top/detail_route.tcl
 
 # fill, database, DEF, netlist and parasitics
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/mfsr_top/finish.tcl constraints/mfsr_top.func.sdc
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/mfsr_top/finish.tcl $(TOP_SDC)
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/6_final.log flow/mfsr_top/finish.tcl
 
 # GDS

@@ -8,7 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 # bump sites
 # VDD and VSS alternate on a 21.6 um checkerboard, so bumps of one net stand 43.2 um apart
 # along each axis. A 16 um pad is fed at three heights on every M9 strap of its net that
-# it covers, because a single point on thin M9 overstates the drop
+# it covers, because a single point on thin M9 overstates the drop. pdngen ends each strap at
+# its last via to M8, which leaves the VDD straps 7.3 um short of the core's edges, so a point
+# beyond the end of its strap is left out.
 set bump_step 21.6
 set pad_half 8.0
 set pad_rows {-6.0 0.0 6.0}
@@ -21,10 +23,10 @@ foreach name {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      dict lappend straps $name [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      dict lappend straps $name [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
   }
-  dict set straps $name [lsort -real -unique [dict get $straps $name]]
   if {[llength [dict get $straps $name]] == 0} {
     error "$name has no M9 straps"
   }
@@ -43,10 +45,16 @@ for {set row 0} {$y0 + $row * $bump_step <= $y1} {incr row} {
     set y [expr {$y0 + $row * $bump_step}]
     set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     set points {}
-    foreach strap [dict get $straps $name] {
-      if {abs($strap - $x) <= $pad_half} {
-        foreach offset $pad_rows {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+    foreach strap [lsort -real -index 0 [dict get $straps $name]] {
+      lassign $strap strap_x strap_y0 strap_y1
+      if {abs($strap_x - $x) > $pad_half} {
+        continue
+      }
+      foreach offset $pad_rows {
+        set point_y [expr {$y + $offset}]
+        set point [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        if {$point_y >= $strap_y0 && $point_y <= $strap_y1 && $point ni $points} {
+          lappend points $point
         }
       }
     }

@@ -218,7 +218,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -237,6 +237,8 @@ foreach corner $corners {
   puts "corner $corner"
   report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+  puts "corner $corner, from the scan inputs"
+  report_checks -path_delay min -scenes $corner -from [get_ports scan_in*] -group_path_count 3 -format end
 }
 report_tns -digits 1
 

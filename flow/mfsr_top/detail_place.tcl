@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 global_connect
 
 # legalization, setup repair, legalization again

@@ -60,8 +60,11 @@ source $platform/openRoad/make_tracks.tcl
 design_settings
 
 # rows only in the spine
-set spine_y0 [expr {round($spine_bottom * $dbu)}]
-set spine_y1 [expr {round($spine_top * $dbu)}]
+# The rows next to the partitions are left out as well. The M1 and M2 rails at a row's edge are
+# centred on it, so rails at the spine's edges would overlap the partitions' obstructions,
+# which reach their spine edges.
+set spine_y0 [expr {round(($spine_bottom + $row_height) * $dbu)}]
+set spine_y1 [expr {round(($spine_top - $row_height) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $spine_y0 || [$box yMax] > $spine_y1} {

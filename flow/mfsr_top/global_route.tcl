@@ -23,9 +23,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_c
 
 # repair on global route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
@@ -37,6 +37,8 @@ foreach corner $corners {
   puts "corner $corner"
   report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+  puts "corner $corner, from the scan inputs"
+  report_checks -path_delay min -scenes $corner -from [get_ports scan_in*] -group_path_count 3 -format end
 }
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format end

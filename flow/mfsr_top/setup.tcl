@@ -56,15 +56,44 @@ set max_routing_layer M7
 set place_density 0.45
 
 # constraints for the flow
-# The SDC holds scan_en and test_mode low, which leaves their nets to no repair, so the
-# flow frees them and they get buffered like any other net. With test_mode free, the reset
-# pins reach the outputs through the test bypass of reset_sync, a path of scan shift alone
-# that the one-period bound of the mission mode cannot meet, so the flow leaves it out.
+# the functional set, then the flow's own changes, so that one set serves func and shift
 proc read_constraints {} {
   read_sdc constraints/mfsr_top.func.sdc
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
+  read_sdc constraints/mfsr_top.flow.sdc
+}
+
+# repair margins
+# Hold lost about 16 ps from the global route to sign-off and 12 ps more in flat timing, and the
+# extracted slew of long spine nets reached 1.6 times the estimate.
+set hold_margin 30
+set port_hold_margin 10
+set slew_margin 40
+set cap_margin 20
+set max_wire_length 100
+
+# hold repair
+# Register-to-register paths get the full margin while a temporary exception holds out the paths
+# from the input ports and into scan inputs, which then get the smaller one. A port path has
+# 400 to 450 ps outside the top and pays for hold delay at the fast corner twice over in setup
+# at the slow corner. The reset pins stay out of the list, because resetting the temporary
+# exception would also remove their own.
+proc repair_hold {} {
+  global hold_margin port_hold_margin
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {rst_n presetn}} {
+      lappend ports $port
+    }
+  }
+  set scan_pins [get_pins {*/SI u_part*/scan_in*}]
+
+  set_false_path -hold -from $ports
+  set_false_path -hold -to $scan_pins
+  repair_timing -hold -hold_margin $hold_margin
+
+  unset_path_exceptions -hold -from $ports
+  unset_path_exceptions -hold -to $scan_pins
+  repair_timing -hold -hold_margin $port_hold_margin
 }
 
 # scan
