@@ -162,7 +162,10 @@ $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb flow/mfsr_part/route_eco.tcl scripts/
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_3_eco.log flow/mfsr_part/route_eco.tcl
 
 # setup, hold and slews repaired on the extracted route, and the touched nets routed again
-$(PART)/5_4_repair.odb: $(PART)/5_3_eco.odb flow/mfsr_part/route_repair.tcl
+$(PART)/5_4_route.spef: $(PART)/5_3_eco.odb flow/mfsr_part/route_extract.tcl
+	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_4_extract.log flow/mfsr_part/route_extract.tcl
+
+$(PART)/5_4_repair.odb: $(PART)/5_3_eco.odb $(PART)/5_4_route.spef flow/mfsr_part/route_repair.tcl
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_4_repair.log flow/mfsr_part/route_repair.tcl
 
 $(PART)/6_final.odb: $(PART)/5_4_repair.odb flow/mfsr_part/finish.tcl

@@ -851,7 +851,9 @@ Placement
 The fourteen macros stand in seven stacks of two along the north edge of the core, unmirrored
 (R0) so that their pins face west, each with an 8.1 um channel on its west side. The stacks and
 their order are given in the Macaw-MFSR memory map. The row of stacks is centred in the core and
-flush with its north edge. The flops loaded from one stack's read data alone, with the gates in
+flush with its north edge. The two halves of a stack stand 2.16 um (one row grid) apart, because
+the upper macro's ``rd_out[0]`` pin lies 0.048 um above its lower edge, within M4 spacing of the
+lower macro's obstruction. The flops loaded from one stack's read data alone, with the gates in
 front of them, are held in a window of that stack's channel halfway between the read-data pins of
 the two halves, so both halves reach them over equal wires. The rest of each channel carries a soft
 blockage, and the other logic is left to the placer. Each reference's stacks lie together, so that
@@ -984,8 +986,21 @@ Global route holds back 15% of every partition layer, and at the top 65% of M2, 
 had not cleared its overflow after 19 extra passes, and with 25% on every layer the capture
 windows kept about 170 overflows. Timing is repaired twice on the global route, because the hold
 buffers of the first round and their legalization open new misses. Detailed route writes its
-violations after every pass. The nets that it leaves in violation then lose their wires and are
-routed again on the routed database (stage ``5_3_eco``), ahead of fill and extraction.
+violations after every pass and runs until none is left. Any nets that it leaves in violation
+then lose their wires and are routed again on the routed database (stage ``5_3_eco``). The
+partition's global-route repair keeps 20 ps of setup margin and 20% of slew and capacitance
+margin, because on the first routed partition the long nets of fanout buffers gained up to 90 ps
+of wire delay once extracted. The routed partition is then extracted in a session of its own
+(extraction drops the router's patches from the database it works on), and setup is repaired on
+those parasitics by threshold swaps alone (stage ``5_4_repair``). The three threshold flavours of
+a cell share one layout, so no wire changes, and the stage fails if any cell changes its outline
+or any net its pins. A repair that also sized and buffered stopped in its reroute with DRT-1231,
+a pin beside a moved cell left without an access point.
+
+The partition's abstract covers the whole die on each layer that it occupies (M1 to M6), so the
+abstract written ahead of detailed routing equals the routed one and the top can be laid out on
+it. Bloated to the shapes alone, the obstructions grew into the partition's margins once it was
+routed.
 
 The top's repairs work to margins taken from ``top_route_2`` and its sign-off. Hold between the
 top's registers is repaired to 30 ps, since the worst hold at the fast corner fell by 15.8 ps from

@@ -43,6 +43,42 @@ if {[info exists ::env(VIEW_SPEF)]} {
 }
 
 write_timing_model -library_name mfsr_part_$view_corner -cell_name mfsr_part $view_dir/mfsr_part_$view_corner.lib
+# every obstruction covers the whole die, which the top never routes over below M7. Bloated to
+# the shapes alone, it grew into the margins once the partition was routed, and the top's
+# layout no longer matched the final abstract
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/mfsr_part.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/mfsr_part.lef.raw
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die_rect [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set raw [open $view_dir/mfsr_part.lef.raw]
+  set lef [open $view_dir/mfsr_part.lef w]
+  set in_obs 0
+  set layers 0
+  while {[gets $raw line] >= 0} {
+    if {[regexp {^  OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^  END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+\S+\s*;} $line]} {
+      puts $lef $line
+      puts $lef $die_rect
+      incr layers
+      continue
+    } elseif {$in_obs} {
+      if {![regexp {^\s*RECT\s} $line]} {
+        error "abstract: unexpected obstruction line '$line'"
+      }
+      continue
+    }
+    puts $lef $line
+  }
+  close $raw
+  close $lef
+  file delete $view_dir/mfsr_part.lef.raw
+  if {$layers == 0} {
+    error "abstract: no obstruction layer in the written LEF"
+  }
+  puts "abstract: $layers obstruction layers set to the die, $die_rect"
 }
