@@ -319,7 +319,9 @@ lanes have taken its second column (finding R3).
 
 ``win_buffer`` also keeps the written counts (``cur_wr_count`` and one count per reference). Each
 counts the pairs written since reset, 248 per band, and is updated at the end of the cycle in which
-the macro write is made, so a read accepted in the next cycle sees the data.
+the macro write is made, so a read accepted in the next cycle sees the data. A role's words are
+written in arrival order with consecutive sequence numbers, so each count is the fill pointer of its
+role, and every word of that role below it has been written.
 
 Release
 ~~~~~~~
@@ -333,14 +335,27 @@ A word may be overwritten only after its last reader has read it (finding R2).
   fuse of (2b+1, j) releases pairs up to 2j+5, and the fuse of (2b+1, 119) releases the whole band.
   Pairs 0 to 3 and 245 to 247 have no reader.
 
-Before its sweep a block waits until each valid reference has band b+1 written through pair
-min(2j+9, 247) and the current band b is written through pair min(2j+6, 247). The fuse of lower
-block (2b+1, j) waits until current band b+1 is written through pair 2j+6. Bands -1 and N are not
+A word may be read only once it has been written for the band that the read names. The west
+stream can pause for any time, so every read waits on the fill pointers and never on a lead of the
+input. Before its sweep a block waits until each valid reference has band b+1 written through pair
+min(2j+9, 247) and the current band b is written through pair min(2j+6, 247). The refine reads of a
+block lie in the pairs and bands that its sweep read, so they need no wait of their own, and the
+base reads of band b are covered by the same wait. The fuse of lower block (2b+1, j) waits until
+current band b+1 is written through pair 2j+6. Bands -1 and N and invalid references are not
 awaited. In a one-band frame the block waits for band 0 of each valid reference instead, because no
 earlier band has waited for it. In longer frames this rule (band min(b+1, N-1)) adds no wait. A
-write waits until its word is released. Two assertions in ``win_buffer`` check the rules. A macro
-write to an unreleased word fails (finding R2), and so does the reload of a sweep column register
-before the lanes have taken its second column (finding R3).
+write waits until its word is released.
+
+Assertions check the rules.
+
+* In ``win_buffer``, a macro write fails when its word is unreleased (finding R2) or is not the next
+  word of its role, and the reload of a sweep column register fails before the lanes have taken its
+  second column (finding R3).
+* In ``search_ctrl``, a sweep read fails when the sequence number of its word is not below the fill
+  pointer of its role. A reference read is checked at its word of band b+1 (band b in the last
+  band), which covers the bands below it.
+* In ``halfpel_interp``, a base read of band b or b+1 fails in the same way against
+  ``cur_wr_count``.
 
 Search schedule
 ~~~~~~~~~~~~~~~

@@ -766,6 +766,16 @@ module halfpel_interp (
     end
   end
 
+  // a base read of an unwritten word
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      base_written: assert (!fuse_accept || signed'(cur_wr_count - fuse_cur_seq - {8'd0, block_col, 1'b0} - 16'd4
+                                                    - 16'(fuse_read_index) - (fuse_read_next ? 16'd248 : 16'd0)) > 0)
+        else $error("base read of current pair %0d of band %s before the word was written",
+                    2 * block_col + 4 + fuse_read_index, fuse_read_next ? "b+1" : "b");
+    end
+  end
+
   always_comb begin
     fuse_reads_pending = fuse_request;
     for (int s = 1; s <= 3; s++) begin

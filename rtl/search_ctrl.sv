@@ -407,6 +407,23 @@ module search_ctrl #(
     current_address <= sweep_seq[7:0] + {sweep_col, 1'b0} + 8'd4 + 8'(step_position[0]);
   end
 
+  // reads of unwritten words
+  // A reference read is checked at its pair of band b+1 (band b in the last band), because each
+  // role writes its words in order and the earlier bands are then complete.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      sweep_written0: assert (!(sweep_read && sweep_refs[0])
+                              || signed'(ref_wr_count0 - sweep_seq - (sweep_last ? 16'd0 : 16'd248) - 16'(sweep_pair)) > 0)
+        else $error("sweep read of reference 0 pair %0d before the word was written", sweep_pair);
+      sweep_written1: assert (!(sweep_read && sweep_refs[1])
+                              || signed'(ref_wr_count1 - sweep_seq - (sweep_last ? 16'd0 : 16'd248) - 16'(sweep_pair)) > 0)
+        else $error("sweep read of reference 1 pair %0d before the word was written", sweep_pair);
+      current_written: assert (!current_read
+                               || signed'(cur_wr_count - sweep_seq - {8'd0, 8'(current_address - sweep_seq[7:0])}) > 0)
+        else $error("read of current ring address %0d before the word was written", current_address);
+    end
+  end
+
   // command pipeline to the window stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -329,6 +329,14 @@ module win_buffer (
     end
   end
 
+  // each role's words are written in order, so its written count is a fill pointer
+  always_ff @(posedge clk) begin
+    if (rst_n && |buffer_write) begin
+      fill_order: assert (write_seq == (write_cur ? cur_wr_count : write_ref ? ref_wr_count1 : ref_wr_count0))
+        else $error("write of sequence %0d out of order (role %0d)", write_seq, write_cur ? 0 : write_ref ? 2 : 1);
+    end
+  end
+
   // a macro write must hit a released word
   always_ff @(posedge clk) begin
     if (rst_n && |buffer_write) begin
