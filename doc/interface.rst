@@ -151,18 +151,34 @@ sends:
 #. the previous frame's band s+2, pair c-8, and then the same band and pair of the frame before,
    if 0 <= s+2 < N and c >= 8.
 
-Frames follow back to back. All three roles are sent in each frame, also while a reference is not
-valid yet. Such a reference is written but not read. A frame takes 3 x 248 x 8 x N beats, 1,607,040
-at 270 bands, which is under a tenth of the cycles in a frame at 60 frames/s.
+Frames follow back to back. The first beat of each frame in this order, pair 0 of the previous
+frame's band 0 for stripe 0 in step -2, is its frame-start beat. All three roles are sent in each
+frame, also while a reference is not valid yet. Such a reference is written but not read. A frame
+takes 3 x 248 x 8 x N beats, 1,607,040 at 270 bands, which is under a tenth of the cycles in a
+frame at 60 frames/s.
 
 In this order the current band leads the references by eight pairs, which the eight spare words of
 the current ring absorb, and the references trail the refine stage that releases their slots
 (finding R1).
 
-Any other order works in which, for each stripe and role, bands and pairs arrive in order and no
-current beat waits behind a reference beat of the same stripe. Sending the whole current band first
-is one example. An order in which a current beat waits behind a reference beat can stop the stream
-for good. ``in_ready`` then stays low, and nothing is lost or reordered.
+Any other order works in which the frame-start beat comes first, for each stripe and role bands
+and pairs arrive in order, and no current beat waits behind a reference beat of the same stripe.
+Sending the whole current band first in each step is one example. An order in which a current
+beat waits behind a reference beat can stop the stream for good. ``in_ready`` then stays low, and
+nothing is lost or reordered.
+
+Frame start
+~~~~~~~~~~~
+
+The frame-start beat is the start beat of band 0 of the previous frame (role 1) for stripe 0, so
+``in_tag`` = 0x5000. The frame store sends it before every other beat of its frame, of any role and
+stripe. It is an ordinary beat with its own word, not an extra one.
+
+After ``rst_n`` the top accepts and discards every west beat until a frame-start beat arrives, and
+from that beat on it passes the stream to the partitions. All eight partitions therefore begin with
+the same frame, and each receives all three roles of it from band 0. If ``rst_n`` is released after
+the frame-start beat of a frame has been sent, the rest of that frame is discarded in every stripe
+and processing resumes with the next frame.
 
 Input handling
 ~~~~~~~~~~~~~~
@@ -177,7 +193,8 @@ start beats of each role, so the band field must follow that count and each band
 pairs of each role. The following beats are accepted and discarded, and their slot is freed at
 once:
 
-* after ``rst_n``, all beats of a role up to that role's start beat of band 0,
+* after ``rst_n``, all beats ahead of the first frame-start beat, which the top discards,
+* in a partition after ``rst_n``, all beats of a role up to that role's start beat of band 0,
 * a beat that is not a start beat and follows pair 247 of its band,
 * all beats of role 3.
 
@@ -440,12 +457,13 @@ Resets
    * - Reset
      - Ports
    * - ``rst_n`` asserted
-     - ``in_ready`` and ``out_valid`` low. An APB access waits with ``apb_pready`` low.
-       ``apb_irq`` falls once the cleared FRAME_DONE and IRQ_EN pass the synchronizer.
+     - ``in_ready`` and ``out_valid`` low. An APB access that has not been performed waits with
+       ``apb_pready`` low. ``apb_irq`` falls once the cleared FRAME_DONE and IRQ_EN pass the
+       synchronizer.
    * - ``rst_n`` released
-     - Registers at their reset values. ``in_ready`` rises, and beats are discarded as described
-       under input handling. The first frame has no valid reference and outputs the base blocks,
-       and the second uses reference 0 only.
+     - Registers at their reset values. ``in_ready`` rises, and west beats are discarded up to the
+       next frame-start beat, so every stripe starts with the same frame. The first frame has no
+       valid reference and outputs the base blocks, and the second uses reference 0 only.
    * - ``presetn`` asserted
      - ``apb_pready``, ``apb_prdata``, ``apb_pslverr`` and ``apb_irq`` low. Both streams, the
        configuration and the counters on ``clk`` carry on unchanged.
@@ -475,7 +493,8 @@ Where requests meet
    * - A west beat for a partition with no free slot
      - The top holds it, the beats behind it wait and ``in_ready`` falls. Nothing is lost or
        reordered.
-   * - An APB access while ``rst_n`` is asserted
+   * - An APB access that begins while ``rst_n`` is asserted, or whose request has not reached the
+       ``clk`` side when ``rst_n`` is asserted
      - ``apb_pready`` stays low. The ``clk`` side answers 63 ``clk`` cycles after it leaves reset,
        and the access then completes with ``apb_pslverr`` = 1 and read data 0. It is not
        performed.
@@ -484,12 +503,18 @@ Where requests meet
        the access is performed normally. If the request was already waiting, it completes with
        ``apb_pslverr`` = 1 and is not performed. It is never performed in part or with other
        address or data.
+   * - ``rst_n`` asserted after an APB access was performed on ``clk`` and before it completed
+     - The access completes with ``apb_pslverr`` = 0 and its read data, also while ``rst_n`` is
+       still asserted, or with ``apb_pslverr`` = 1 and read data 0 if the reset cut its
+       acknowledge before the ``pclk`` side saw it. The reset leaves every register at its reset
+       value, so a write made before it does not survive it in either case.
    * - An APB access while ``presetn`` is asserted
      - Not accepted, ``apb_pready`` is low.
    * - ``presetn`` during a pending access
      - The order is free. The access is either performed exactly as issued or not at all, and the
-       master sees no completion for it. In ``test=reset_apb`` a write was not performed when
-       ``presetn`` was asserted on ``pclk`` cycles 0 to 2 of it and was performed on cycles 3 to 7.
+       master sees no completion for it, so a write can have taken effect without completing. In
+       ``test=reset_apb`` a write was not performed when ``presetn`` was asserted on ``pclk``
+       cycles 0 to 2 of it and was performed on cycles 3 to 7.
    * - An APB access in the first cycle after ``presetn``
      - Performed normally. Its request starts once the ``clk`` side has dropped the acknowledge of
        any request still pending, so it can take extra wait states.
@@ -516,5 +541,5 @@ Where requests meet
      - ``out_collect`` grants round robin, four beats per grant.
    * - ``rst_n`` in mid-traffic
      - ``in_ready`` and ``out_valid`` fall, and beats and blocks in flight are lost. After release
-       each partition discards each role's beats until that role's start beat of band 0, and the
-       configuration stays at its reset values until it is written again.
+       the top discards west beats up to the next frame-start beat, so all stripes restart with the
+       same frame, and the configuration stays at its reset values until it is written again.

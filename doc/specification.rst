@@ -571,8 +571,9 @@ Top
    * - Unit
      - Function
    * - ``stripe_dist``
-     - skid buffer at the west edge (``in_ready`` from a register), register pipeline east along
-       the spine, credit counter per partition
+     - skid buffer at the west edge (``in_ready`` from a register), discard up to the first
+       frame-start beat after reset, register pipeline east along the spine, credit counter per
+       partition
    * - ``out_collect``
      - round robin over the eight ``blk_*`` streams, four beats per grant, pipeline east to
        ``out_*``
@@ -622,14 +623,25 @@ A reset of one domain alone leaves the other running (finding R6).
 
 * ``rst_n`` resets all ``clk`` registers. The configuration returns to its reset values, the
   status and counters clear, ``in_ready`` and ``out_valid`` are low, and blocks in flight are lost.
-  After release each partition discards beats of a role until that role's start beat of band 0,
-  and the reference count starts again. An APB access that reaches ``cfg_cdc`` during the reset
-  waits and then completes with an error, without being performed. The ``clk`` side answers such
-  a request 63 cycles after the release, about six ``pclk`` periods, so that an acknowledge from
-  before the reset has left the ``pclk`` synchronizer. The ``pclk`` domain carries on.
+  After release ``stripe_dist`` discards every west beat up to the first frame-start beat (see the
+  Macaw-MFSR interface, section Frame start), so all eight partitions open on the same frame. Each
+  partition also discards the beats of a role until that role's start beat of band 0, and its
+  reference count starts again. All three roles of a partition must open on the same frame,
+  because ``search_ctrl`` compares the reference written counts with the current band count. A
+  stripe whose references opened one frame after its current band would wait for them for good
+  and stop the west stream.
+
+  An APB access that reaches ``cfg_cdc`` during the reset waits and then completes with an error,
+  without being performed. The ``clk`` side answers such a request 63 cycles after the release,
+  about six ``pclk`` periods, so that an acknowledge from before the reset has left the ``pclk``
+  synchronizer. An access already performed on ``clk`` completes without error if its acknowledge
+  reaches ``pclk``, possibly while ``rst_n`` is still asserted, and with the error otherwise.
+  Either way the reset returns the register to its reset value, and every access completes. The
+  ``pclk`` domain carries on.
 * ``presetn`` resets ``apb_regs`` and the ``pclk`` side of ``cfg_cdc`` and changes nothing on
-  ``clk``. An access pending at that moment is either performed exactly as issued or not at all.
-  Its held address and data have no reset, so it cannot be performed with other values. The
+  ``clk``. An access pending at that moment is either performed exactly as issued or not at all,
+  and the master sees no completion for it, so its write may already have taken effect. Its held
+  address and data have no reset, so it cannot be performed with other values. The
   ``pclk`` side starts no new request until it sees the acknowledge low.
 
 Partition clock tree

@@ -22,6 +22,9 @@ module stripe_dist (
   logic         head_free;
   logic         dispatch;
   logic [2:0]   destination;
+  logic         frame_open;
+  logic         head_frame_start;
+  logic         head_discard;
 
   logic [7:0][1:0] credit;
   logic [7:0]      has_credit;
@@ -33,12 +36,27 @@ module stripe_dist (
   logic [3:0][127:0] stage_data;
   logic [3:0][11:0]  stage_tag;
 
+  localparam logic [14:0] FRAME_START_TAG = {1'b1, 2'd1, 3'd0, 9'd0};
+
   // west skid buffer, ready is held low from the moment reset asserts
   assign in_ready = ready & rst_n;
   assign accept = in_valid & in_ready;
   assign destination = head_tag[11:9];
-  assign dispatch = head_valid & has_credit[destination];
-  assign head_free = ~head_valid | dispatch;
+
+  // drop every beat ahead of the first frame-start beat after reset,
+  // so that all stripes and roles open on the same frame
+  assign head_frame_start = head_tag == FRAME_START_TAG;
+  assign head_discard = head_valid & ~frame_open & ~head_frame_start;
+  assign dispatch = head_valid & ~head_discard & has_credit[destination];
+  assign head_free = ~head_valid | dispatch | head_discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (dispatch) begin
+      frame_open <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
