@@ -159,10 +159,12 @@ In this order the current band leads the references by eight pairs, which the ei
 the current ring absorb, and the references trail the refine stage that releases their slots
 (finding R1).
 
-Any other order works in which, for each stripe and role, bands and pairs arrive in order and no
-current beat waits behind a reference beat of the same stripe. Sending the whole current band first
-is one example. An order in which a current beat waits behind a reference beat can stop the stream
-for good. ``in_ready`` then stays low, and nothing is lost or reordered.
+Any other order works in which, for each stripe and role, bands and pairs arrive in order, no
+current beat waits behind a reference beat of the same stripe, and every beat of a frame, of all
+stripes, comes before the first beat of the next frame. Sending the whole current band first is
+one example. An order that breaks one of these rules can stop the stream for good, because a
+partition that has finished a frame waits for the others before it starts the next. ``in_ready``
+then stays low, and nothing is lost or reordered.
 
 Input handling
 ~~~~~~~~~~~~~~
@@ -305,11 +307,12 @@ Configuration
 
 ``frame_seq`` holds the one copy of the configuration on ``clk`` and broadcasts each write of
 SAD_SHIFT, BANDS, BASE_WEIGHT or WEIGHT to all partitions over ``cfg_*``. A partition stores a write
-at once in its staged copy and copies the staged values to its active copy at its next frame
-start, so a write takes effect at the next frame start of each partition. A partition starts a
-frame when it has finished the previous one and pair 0 of the new frame's first current band has
-arrived, so a write made after ``rst_n`` and before the stream begins applies from the first frame.
-IRQ_EN takes effect at once. ``rst_n`` returns all registers to their reset values.
+at once in its staged copy and copies the staged values to its active copy when the frame begins.
+All partitions begin a frame on the same broadcast, so every block of a frame, in every stripe, is
+processed with one configuration. Which frame a write applies from is given in the Macaw-MFSR
+specification, section Frame begin. A write made after ``rst_n`` and before the stream starts
+applies from the first frame. IRQ_EN takes effect at once. ``rst_n`` returns all registers to their
+reset values.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -409,7 +412,8 @@ its ports are timed against ``clk``.
    * - ``cfg_addr``
      - in
      - 6
-     - 0 to 31 table entry, 32 band count, 33 base weight, 34 SAD shift, others ignored
+     - 0 to 31 table entry, 32 band count, 33 base weight, 34 SAD shift, 35 frame begin (data 0),
+       others ignored
    * - ``cfg_data``
      - in
      - 9
@@ -494,11 +498,10 @@ Where requests meet
      - Performed normally. Its request starts once the ``clk`` side has dropped the acknowledge of
        any request still pending, so it can take extra wait states.
    * - A configuration write during a frame
-     - Readable at once. Each partition applies it from its next frame start. A write that
-       reaches a partition just after that partition's frame start applies from the frame after,
-       so near a frame boundary the partitions can take the same write one frame apart. To change
-       all partitions at the same frame, the write is made during the frame before, away from its
-       first and last band.
+     - Readable at once. All partitions apply it from the next frame that begins after it.
+   * - A configuration write while a frame begins
+     - The order is free. The write applies from that frame or from the next, in all partitions
+       alike.
    * - Two writes to one register before a frame start
      - The later write is applied.
    * - Frame done and a write of 1 to FRAME_DONE in the same ``clk`` cycle

@@ -432,12 +432,12 @@ The search, refine and fuse stages and ``blk_out`` hold four consecutive blocks,
 interval is that of the search stage. The refine and fuse figures come from a unit bench of the
 refine side with side reads accepted on half of the cycles, which is not kept in the repository.
 
-A frame starts only when the refine side is idle and pair 0 of the frame's first current band has
-been written, so the first block of a frame waits for the previous frame to drain. The sustained
-workload run (``test=workload``, four frames of one band in the documented order) measured 156.5
-cycles per block over the frames after the first, frame starts included, which puts the cost of a
-frame start at about 120 cycles. That figure, not this derivation, is held to the limit of 180
-cycles.
+A frame begins only when every partition has finished the previous one (see Frame begin), so the
+first block of a frame waits until the last block of the previous frame has left the slowest
+partition. The sustained workload run (``test=workload``, four frames of one band in the
+documented order) measured 156.9 cycles per block over the frames after the first, frame begins
+included, which puts the cost of a frame begin at about 215 cycles. That figure, not this
+derivation, is held to the limit of 180 cycles.
 
 On each buffer the sweep uses 2 preload reads and 8 reads per row of candidates, 74 reads in 156
 cycles. The remaining 82 cycles carry the refine reads, the base reads and about one write, since
@@ -478,7 +478,7 @@ references' figures. The search stage then takes 17L + 3 cycles.
      - 74,683
 
 The setting is the smallest one whose measured interval under the sustained workload meets 180
-cycles. Setting 5 costs a lane and saves no cycle. The default is 4, which measured 156.5 cycles
+cycles. Setting 5 costs a lane and saves no cycle. The default is 4, which measured 156.9 cycles
 per block in ``test=workload`` and is the smallest of the three. The unit test
 ``part_candidates`` runs the partition at all three settings.
 
@@ -552,14 +552,16 @@ band is written and 248n when that band begins, counted modulo 65536. The fuse o
 ring address (``desc_cur_base`` + 248 + p) mod 256.
 
 ``part_cfg`` keeps a staged copy, written at once by ``cfg_*``, and an active copy, loaded from it
-at the partition's frame start. ``search_ctrl`` starts a new frame only when ``pipe_idle`` is high,
-its own last descriptor of the frame has been accepted and that block's ``fuse_done`` has been
-counted, so a block always finishes with the configuration it started with. The frame also waits
-for pair 0 of its first current band. After reset a partition therefore starts frame 0 with the
-first current beat of band 0, and a configuration written before the stream begins applies from
-frame 0. The active copy is given to the
-units as ``cfg_table`` (entry i at ``[6i +: 6]``), ``cfg_base_weight``, ``cfg_sad_shift`` and
-``cfg_bands``. Its reset values are those of the register file.
+when the frame begin (``cfg_addr`` 35) arrives. The begin also sets ``frame_open``, which the
+partition's frame start (``frame_start`` from ``search_ctrl``) clears. ``search_ctrl`` starts a
+frame only when ``frame_open`` and ``pipe_idle`` are high, its own last descriptor of the previous
+frame has been accepted and that block's ``fuse_done`` has been counted, and pair 0 of the frame's
+first current band has been written. Two assertions check the copy. The one in ``search_ctrl``
+fails if ``frame_open`` is high while a block of the partition is in the search, refine or fuse
+stage, and the one in ``part_cfg`` fails on a begin that arrives before the previous one has
+started a frame. The active copy is given to the units as ``cfg_table`` (entry i at
+``[6i +: 6]``), ``cfg_base_weight``, ``cfg_sad_shift`` and ``cfg_bands``. Its reset values are
+those of the register file.
 
 Top
 ---
@@ -582,12 +584,47 @@ Top
      - carries each APB access to ``clk`` by request and acknowledge and returns its read data
    * - ``frame_seq``
      - the one copy of the configuration, status and counters on ``clk``, broadcast of ``cfg_*``,
-       band and frame counting from ``stat_*``, frame-done interrupt
+       frame begin, band and frame counting from ``stat_*``, frame-done interrupt
 
 Each partition has two input slots, so ``stripe_dist`` starts with two credits per partition and
 sends a beat only with a credit. Configuration writes are broadcast to all partitions through a
 register pipeline. A band counts as done when all eight partitions have pulsed ``stat_band_done``
 for it, with one pending flag per partition, and a frame likewise with ``stat_frame_done``.
+
+Frame begin
+~~~~~~~~~~~
+
+Every block of a frame, in all eight stripes, is processed with one configuration. To this end
+``frame_seq`` begins each frame in all partitions with one broadcast, and a partition copies its
+staged configuration to its active copy only on that broadcast. Frame k (counted from 0 after
+``rst_n``) begins in the first ``clk`` cycle in which both of these hold:
+
+* all eight partitions have pulsed ``stat_frame_done`` for frame k-1 (at once for frame 0),
+* the start beat of current band 0 of frame k has been accepted on ``in_*`` for at least one
+  stripe.
+
+The broadcast is a ``cfg_*`` transfer to address 35. It waits one cycle if a register write is
+being broadcast, so a write that ``frame_seq`` performs in the cycle of the begin applies to the
+new frame. A partition starts the frame once the broadcast has arrived and pair 0 of its first
+current band has been written. Because the broadcast follows the last block of frame k-1 out of
+every partition, no block of that frame sees the new values, and because all partitions copy on
+the same broadcast, they also agree on the band count and so on where each frame ends.
+
+Seen from the ports, a write whose access has completed before the first start beat of current
+band 0 of frame k is sent applies from frame k at the latest. A write whose access starts after
+FRAMES has reached k and after such a start beat has been accepted applies from frame k+1. A write
+between these bounds applies from frame k or k+1, in all partitions alike. Software that writes the next frame's configuration on the frame-done interrupt
+therefore has it applied from the next frame if the frame store holds that frame's first beats
+back until the writes have completed.
+
+``stripe_dist`` reports each accepted start beat of a current band 0 with its stripe
+(``frame_arrival``, ``frame_arrival_stripe``). ``frame_seq`` keeps for each stripe the number of
+such beats less the frames begun, which stays between -1 and 2, and the second condition holds
+when one of these counts is positive. A partition that has finished a frame waits for the others,
+so the frames of different stripes must not overlap in the west stream (Macaw-MFSR interface,
+section Documented order). The frame begin also requires all stripes to restart on the same frame
+after ``rst_n``, because a partition that is one frame behind the others would hold back the
+begin for good.
 
 Clocks and resets
 -----------------

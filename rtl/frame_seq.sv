@@ -12,6 +12,8 @@ module frame_seq (
   output logic [3:0][8:0] cfg_data,
   input  logic [7:0]      stat_band_done,
   input  logic [7:0]      stat_frame_done,
+  input  logic            frame_arrival,
+  input  logic [2:0]      frame_arrival_stripe,
   output logic            irq_level
 );
 
@@ -49,6 +51,12 @@ module frame_seq (
   logic            frame_complete;
   logic            band_counted;
   logic            frame_counted;
+
+  logic            register_write;
+  logic            frames_drained;
+  logic [7:0][2:0] stripe_lead;
+  logic            stream_ahead;
+  logic            frame_begin;
 
   // register writes
   assign write = access_valid & access_write;
@@ -131,12 +139,55 @@ module frame_seq (
     end
   end
 
+  // frame begin
+  // A stripe's lead is its frame arrivals less the frames begun. It can be -1 when a frame has begun
+  // on another stripe's start beat before this stripe's own has arrived.
+  always_comb begin
+    stream_ahead = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      stream_ahead = stream_ahead | (!stripe_lead[p][2] && stripe_lead[p] != 3'd0);
+    end
+  end
+
+  assign register_write = write && (access_address <= WORD_BASE_WEIGHT || weight_word);
+  assign frame_begin = frames_drained && stream_ahead && !register_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frames_drained <= 1'b1;
+      stripe_lead <= '0;
+    end else begin
+      if (frame_begin) begin
+        frames_drained <= 1'b0;
+      end else if (frame_complete) begin
+        frames_drained <= 1'b1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        stripe_lead[p] <= stripe_lead[p] + 3'(frame_arrival && frame_arrival_stripe == 3'(p)) - 3'(frame_begin);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(frame_complete && frames_drained))
+        else $error("a frame ended that had not begun in every partition");
+      for (int p = 0; p < 8; p++) begin
+        assert (!(frame_begin && stripe_lead[p][2]))
+          else $error("frame begun while stripe %0d had not yet started the previous one", p);
+        assert (!(frame_arrival && frame_arrival_stripe == 3'(p) && stripe_lead[p] == 3'd2 && !frame_begin))
+          else $error("stripe %0d sent the start of a third frame ahead", p);
+      end
+    end
+  end
+
   // configuration broadcast, one stage per partition column from the east end
+  // address 35 is the frame begin, which never shares a cycle with a register write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid <= '0;
     end else begin
-      cfg_valid[3] <= write && (access_address <= WORD_BASE_WEIGHT || weight_word);
+      cfg_valid[3] <= register_write || frame_begin;
       for (int c = 0; c < 3; c++) begin
         cfg_valid[c] <= cfg_valid[c + 1];
       end
@@ -144,7 +195,10 @@ module frame_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (weight_word) begin
+    if (frame_begin) begin
+      cfg_addr[3] <= 6'd35;
+      cfg_data[3] <= '0;
+    end else if (weight_word) begin
       cfg_addr[3] <= {1'b0, weight_index};
       cfg_data[3] <= {3'd0, access_write_data[5:0]};
     end else if (access_address == WORD_BANDS) begin

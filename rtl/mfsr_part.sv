@@ -36,6 +36,7 @@ module mfsr_part #(
   logic [8:0]   cfg_data_q;
 
   logic         frame_start;
+  logic         frame_open;
   logic [191:0] cfg_table;
   logic [5:0]   cfg_base_weight;
   logic [2:0]   cfg_sad_shift;
@@ -187,6 +188,7 @@ module mfsr_part #(
     .cfg_addr        (cfg_addr_q),
     .cfg_data        (cfg_data_q),
     .frame_start     (frame_start),
+    .frame_open      (frame_open),
     .cfg_table       (cfg_table),
     .cfg_base_weight (cfg_base_weight),
     .cfg_sad_shift   (cfg_sad_shift),
@@ -264,6 +266,7 @@ module mfsr_part #(
     .clk                 (clk),
     .rst_n               (rst_n_part),
     .frame_start         (frame_start),
+    .frame_open          (frame_open),
     .cfg_bands           (cfg_bands),
     .pipe_idle           (pipe_idle),
     .cur_wr_count        (cur_wr_count),

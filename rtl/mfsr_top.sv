@@ -47,6 +47,8 @@ module mfsr_top (
   logic [7:0]        stat_band_done;
   logic [7:0]        stat_frame_done;
   logic [7:0][7:0]   part_scan_out;
+  logic              frame_arrival;
+  logic [2:0]        frame_arrival_stripe;
 
   logic        start;
   logic        start_write;
@@ -93,16 +95,18 @@ module mfsr_top (
 
   // west stream
   stripe_dist u_stripe_dist (
-    .clk       (clk),
-    .rst_n     (top_reset_n),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   (in_data),
-    .in_tag    (in_tag),
-    .px_valid  (px_valid),
-    .px_data   (px_data),
-    .px_tag    (px_tag),
-    .px_credit (px_credit)
+    .clk                  (clk),
+    .rst_n                (top_reset_n),
+    .in_valid             (in_valid),
+    .in_ready             (in_ready),
+    .in_data              (in_data),
+    .in_tag               (in_tag),
+    .px_valid             (px_valid),
+    .px_data              (px_data),
+    .px_tag               (px_tag),
+    .px_credit            (px_credit),
+    .frame_arrival        (frame_arrival),
+    .frame_arrival_stripe (frame_arrival_stripe)
   );
 
   // east stream
@@ -165,20 +169,22 @@ module mfsr_top (
   );
 
   frame_seq u_frame_seq (
-    .clk               (clk),
-    .rst_n             (top_reset_n),
-    .access_valid      (access_valid),
-    .access_write      (access_write),
-    .access_address    (access_address),
-    .access_write_data (access_write_data),
-    .access_done       (access_done),
-    .access_read_data  (access_read_data),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          (cfg_addr),
-    .cfg_data          (cfg_data),
-    .stat_band_done    (stat_band_done),
-    .stat_frame_done   (stat_frame_done),
-    .irq_level         (irq_level)
+    .clk                  (clk),
+    .rst_n                (top_reset_n),
+    .access_valid         (access_valid),
+    .access_write         (access_write),
+    .access_address       (access_address),
+    .access_write_data    (access_write_data),
+    .access_done          (access_done),
+    .access_read_data     (access_read_data),
+    .cfg_valid            (cfg_valid),
+    .cfg_addr             (cfg_addr),
+    .cfg_data             (cfg_data),
+    .stat_band_done       (stat_band_done),
+    .stat_frame_done      (stat_frame_done),
+    .frame_arrival        (frame_arrival),
+    .frame_arrival_stripe (frame_arrival_stripe),
+    .irq_level            (irq_level)
   );
 
   // partitions, column c holds u_part<c> above the spine and u_part<c+4> below

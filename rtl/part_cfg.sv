@@ -5,6 +5,7 @@ module part_cfg (
   input  logic [5:0]   cfg_addr,
   input  logic [8:0]   cfg_data,
   input  logic         frame_start,
+  output logic         frame_open,
   output logic [191:0] cfg_table,
   output logic [5:0]   cfg_base_weight,
   output logic [2:0]   cfg_sad_shift,
@@ -15,6 +16,7 @@ module part_cfg (
   logic [5:0]   staged_base_weight;
   logic [2:0]   staged_sad_shift;
   logic [8:0]   staged_bands;
+  logic         frame_begin;
 
   // reset values equal the register file's, entry i holds 32 - i
   function automatic logic [191:0] table_reset();
@@ -53,17 +55,39 @@ module part_cfg (
   end
 
   // active copy
+  // Every partition copies on the same broadcast, which frame_seq sends only once all of them have
+  // finished the previous frame, so no block in flight sees the change.
+  assign frame_begin = cfg_valid && cfg_addr == 6'd35;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_table <= table_reset();
       cfg_base_weight <= 6'd16;
       cfg_sad_shift <= 3'd4;
       cfg_bands <= 9'd270;
-    end else if (frame_start) begin
+    end else if (frame_begin) begin
       cfg_table <= staged_table;
       cfg_base_weight <= staged_base_weight;
       cfg_sad_shift <= staged_sad_shift;
       cfg_bands <= staged_bands;
+    end
+  end
+
+  // frame begin held until search_ctrl starts the frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (frame_begin) begin
+      frame_open <= 1'b1;
+    end else if (frame_start) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(frame_begin && frame_open))
+        else $error("frame begin received before the previous one started a frame");
     end
   end
 

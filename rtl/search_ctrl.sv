@@ -5,6 +5,7 @@ module search_ctrl #(
   input  logic                      rst_n,
 
   output logic                      frame_start,
+  input  logic                      frame_open,
   input  logic [8:0]                cfg_bands,
   input  logic                      pipe_idle,
 
@@ -221,8 +222,8 @@ module search_ctrl #(
       frame_start <= 1'b0;
       case (frame_state)
         FRAME_WAIT: begin
-          // a frame starts once pair 0 of its first current band is written
-          if (!next_valid && !sweep_active && outstanding == 2'd0 && !fuse_running && pipe_idle
+          // a frame starts once it has begun at the top and pair 0 of its first current band is written
+          if (frame_open && !next_valid && !sweep_active && outstanding == 2'd0 && !fuse_running && pipe_idle
               && !cur_diff[15] && cur_diff != 16'd0) begin
             frame_start <= 1'b1;
             frame_state <= FRAME_LOAD;
@@ -247,6 +248,15 @@ module search_ctrl #(
           frames_seen <= frames_seen + 2'd1;
         end
       end
+    end
+  end
+
+  // the active configuration is copied when frame_open rises, so nothing may be in flight then
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(frame_open && !frame_start && (frame_state != FRAME_WAIT || next_valid || sweep_active
+                                               || outstanding != 2'd0 || fuse_running || !pipe_idle)))
+        else $error("configuration copied while a block of the frame is in flight");
     end
   end
 

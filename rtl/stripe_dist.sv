@@ -8,7 +8,9 @@ module stripe_dist (
   output logic [7:0]        px_valid,
   output logic [3:0][127:0] px_data,
   output logic [3:0][11:0]  px_tag,
-  input  logic [7:0]        px_credit
+  input  logic [7:0]        px_credit,
+  output logic              frame_arrival,
+  output logic [2:0]        frame_arrival_stripe
 );
 
   logic         head_valid;
@@ -65,6 +67,19 @@ module stripe_dist (
       spare_data <= in_data;
       spare_tag <= in_tag;
     end
+  end
+
+  // start beat of a current band 0, the first beat of a stripe's frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_arrival <= 1'b0;
+    end else begin
+      frame_arrival <= accept && in_tag[14] && in_tag[13:12] == 2'd0 && in_tag[8:0] == 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_arrival_stripe <= in_tag[11:9];
   end
 
   // credits per partition

@@ -216,6 +216,18 @@ module part_bench (
     cfg_valid = 0;
   endtask
 
+  // frame begin as the top sends it, once before the stream and again after each frame
+  task automatic begin_frames();
+    write_config(35, 0);
+    forever begin
+      do
+        @(posedge clk);
+      while (!stat_frame_done);
+      @(negedge clk);
+      write_config(35, 0);
+    end
+  endtask
+
   always @(posedge clk) begin
     if (!random_ready)
       blk_ready <= 1;
@@ -404,6 +416,9 @@ module part_bench (
       write_config(entry, case_words[base + 2 + entry]);
     repeat (20)
       @(negedge clk);
+    fork
+      begin_frames();
+    join_none
 
     last_activity = cycle;
     if (!extended) begin
