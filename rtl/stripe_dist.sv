@@ -87,17 +87,18 @@ module stripe_dist (
     end
   end
 
-  // start beat of a current band 0, the first beat of a stripe's frame
+  // start beat of a current band 0, the first beat of a stripe's frame. Taken at dispatch,
+  // so that beats discarded ahead of the frame-start beat are never counted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_arrival <= 1'b0;
     end else begin
-      frame_arrival <= accept && in_tag[14] && in_tag[13:12] == 2'd0 && in_tag[8:0] == 9'd0;
+      frame_arrival <= dispatch && head_tag[14] && head_tag[13:12] == 2'd0 && head_tag[8:0] == 9'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    frame_arrival_stripe <= in_tag[11:9];
+    frame_arrival_stripe <= head_tag[11:9];
   end
 
   // credits per partition
