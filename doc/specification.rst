@@ -680,6 +680,86 @@ partition at ``CANDIDATES`` = 4. The test enable of each is the ``scan_en`` pin.
 registers neither ``scan_en`` nor ``test_mode``, because a registered copy would itself be in a
 chain and would change during shift. The macros are gated through ``ce_in``.
 
+Verification
+------------
+
+The top-level testbench (``tb/mfsr_tb.sv``) drives the west stream as the frame store would,
+reassembles the east stream by ``out_tag`` and compares the CRC-32 of every output block with the
+reference model's, taken from a case file in ``tests/cases`` that ``model/gen_cases.py`` writes.
+It fails on a duplicate or unexpected tag, on a broken stream or APB rule, and when no beat moves
+on ``in_*`` or ``out_*`` for 40,000 cycles. The partition bench (``tests/unit``) does the same for
+one stripe at the ``px_*`` and ``blk_*`` ports.
+
+The directed runs bind ``tb/window_read_check.sv`` into every partition. It follows the ``px_*``
+beats by the input rules of the interface, numbering the bands of each role from that role's first
+band 0 after ``rst_n``, and keeps for every macro word the band and pair last written there. Each
+macro write must be the next beat of its role, with its data. Each read must find the word that its
+block needs: the current band b for the search and the base, band b+1 for the base of a lower
+block, and reference bands b-1 to b+1 where they exist. The check is shown to fail by
+``make directed-bad``, which holds the block and fuse waits open.
+
+.. list-table:: Test plan
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``test=workload``
+     - five one-band frames in the documented order, 12 east stalls of 1,000 cycles in the last
+     - every block, frame-done interrupts, cycles per block
+   * - ``test=reset_core``
+     - ``rst_n`` alone in band 1, accesses across and just after it
+     - reset values, dropped accesses, frame done after four bands
+   * - ``test=reset_apb``
+     - ``presetn`` alone on each ``pclk`` cycle of a pending write and during a read
+     - each write made whole or not at all, access just after ``presetn``
+   * - ``test=motion``, ``test=pan``, ``test=ties``
+     - motion to the search limit, a (-8, -8) pan with east stalls and west gaps, equal SADs
+     - every block, clamps, ties
+   * - ``test=discard``
+     - beats before band 0, role 3 beats, beats after pair 247
+     - every block, reset release in test mode
+   * - ``test=pause``
+     - ``in_valid`` low for 3,000 cycles at pair columns 60 and 190 of every band step, four
+       bands, three frames
+     - every block, no read of a word not yet written, at least one pause in which every
+       partition ran out of input
+   * - ``test=pause_late``
+     - whole current band first, so that the reference bands arrive late, with pauses at current
+       pair 120 and reference pairs 20 and 140
+     - as ``pause``
+   * - ``test=cfg_seam``
+     - stripe k sent 12k pair columns behind stripe 0, BASE_WEIGHT written once stripe 0 has sent
+       a block of frame 2
+     - frame 2 with the old base weight and frame 3 with the new one in every stripe
+   * - ``test=bands_seam``
+     - as ``cfg_seam``, BANDS written instead, frame 3 sent with the new count
+     - frame 2 with the old count and frame 3 with the new one in every stripe, FRAMES and
+       frame-done interrupts
+   * - ``test=reset_start``
+     - ``rst_n`` alone after the band 0 start beats of stripes 0 to 3 of a frame, before those of
+       stripes 4 to 7, the frame store carrying on
+     - the next frame is the first after reset in every stripe, three frames of every stripe,
+       FRAMES and frame-done interrupts
+   * - ``test=reset_pending``
+     - ``rst_n`` alone from each ``clk`` cycle of a pending write (3 or 150 cycles long), then
+       ``presetn`` alone at 2.5 ns steps of a pending write
+     - no ``apb_pready`` while ``rst_n`` is asserted and at most 200 ns after it rises, a write
+       completed without ``apb_pslverr`` after ``rst_n`` fell reads back, one with
+       ``apb_pslverr`` was not made, a write cut by ``presetn`` reads old or new and stays so
+   * - ``latency``, ``part_candidates``, ``part_edges``, ``part_motion``, ``part_pan``
+     - partition unit runs
+     - read-to-minimum latency, every block at ``CANDIDATES`` 4 to 6, stripes 0 and 7, the window
+       clamp
+   * - ``pause_s3``, ``pause_late_s7``
+     - ``px_valid`` low for 3,000 cycles at the positions of ``pause`` and ``pause_late``
+     - as ``pause``, for one partition
+
+Sign-off runs the first seven top-level tests, and ``make ci`` the unit runs. The directed runs
+are started with ``make directed`` (all of them), ``make directed-NAME`` (one top-level test) or
+``make -C tests/unit directed``. They stay out of ``make ci`` until the design passes them.
+
 Floorplan
 ---------
 

@@ -61,6 +61,14 @@ CASES = {
     "motionlimit": model.Case(pattern=0, seed=0x0F1E2D3C, my=8, mx=8, bands=4, frames=2),
     # a still picture of three bands puts every reference band back into its own slot
     "still": model.Case(pattern=0, seed=0x600DCAFE, my=0, mx=0, bands=3, frames=3),
+
+    # configuration written at a frame start that the stripes reach apart: seam takes a new base
+    # weight from frame 3, and seam1 is the same picture in one band, for a band count written there
+    "seam": model.Case(pattern=0, seed=0x5EA3B0DE, my=3, mx=-4, bands=2, frames=4,
+                       switch_frame=3, config_b=model.Config(base_weight=40)),
+    "seam1": model.Case(pattern=0, seed=0x5EA3B0DE, my=3, mx=-4, bands=1, frames=4),
+    # frames 0 to 2 as the first frames after a core reset
+    "restart": model.Case(pattern=0, seed=0x2E57A27, my=2, mx=5, bands=2, frames=3),
 }
 
 DEBUG_BLOCKS = ((0, 0, 0), (0, 1, 0), (3, 4, 57), (7, 6, 119), (7, 7, 119))

@@ -174,6 +174,11 @@ module mfsr_tb;
   int case_frames = 0;
   int switch_frame = 0;
 
+  // a second case of the same picture with another band count, for the frames from bands_switch on
+  bit [31:0] case_words_b [CASE_WORDS];
+  int bands_switch = 0;
+  int bands_b = 0;
+
   // bench state
   int errors = 0;
   longint cycle = 0;
@@ -275,6 +280,43 @@ module mfsr_tb;
              case_name, picture.pattern, picture.seed, picture.motion_y, picture.motion_x, picture.bands, case_frames,
              switch_frame);
   endtask
+
+  // the second case must describe the same picture
+  task automatic load_second_case(string name, int from_frame);
+    string path;
+
+    path = {case_directory, "/", name, ".hex"};
+    for (int index = 0; index < CASE_WORDS; index++)
+      case_words_b[index] = 0;
+    $readmemh(path, case_words_b);
+    bands_b = int'(case_words_b[5]);
+    bands_switch = from_frame;
+    if (case_words_b[0] != ID_VALUE || case_words_b[1] != case_words[1] || case_words_b[2] != case_words[2] ||
+        case_words_b[3] != case_words[3] || case_words_b[4] != case_words[4])
+      fatal($sformatf("%s is not a case of the same picture as %s", path, case_name));
+    if (bands_b < 1 || bands_b > MAX_BANDS || int'(case_words_b[6]) <= from_frame)
+      fatal($sformatf("%s: %0d bands, %0d frames, needed from frame %0d", path, bands_b, case_words_b[6], from_frame));
+    $display("case %s from frame %0d: %0d bands", name, from_frame, bands_b);
+  endtask
+
+  function automatic int frame_bands(int frame);
+    return bands_switch > 0 && frame >= bands_switch ? bands_b : picture.bands;
+  endfunction
+
+  function automatic int blocks_before(int frame);
+    int blocks;
+
+    blocks = 0;
+    for (int earlier = 0; earlier < frame; earlier++)
+      blocks += 240 * frame_bands(earlier);
+    return blocks;
+  endfunction
+
+  function automatic bit [31:0] expected_crc(int frame, int stripe, int row, int column);
+    if (bands_switch > 0 && frame >= bands_switch)
+      return case_words_b[crc_index(bands_b, frame, stripe, row, column)];
+    return case_words[crc_index(picture.bands, frame, stripe, row, column)];
+  endfunction
 
   // apb master
 
@@ -452,9 +494,9 @@ module mfsr_tb;
 
   always @(posedge pclk) begin
     if (irq_checking && presetn && apb_irq && !irq_previous) begin
-      if (least_blocks() < (irq_rises * picture.bands + picture.bands - 1) * 240)
+      if (least_blocks() < blocks_before(irq_rises) + (frame_bands(irq_rises) - 1) * 240)
         fail($sformatf("apb_irq rose for frame %0d before every stripe finished band %0d (least stripe has %0d blocks)",
-                       irq_rises, picture.bands - 2, least_blocks()));
+                       irq_rises, frame_bands(irq_rises) - 2, least_blocks()));
       irq_rises++;
       irq_clear_pending = 1;
     end
@@ -594,6 +636,105 @@ module mfsr_tb;
     store_running = 0;
   endtask
 
+  // directed runs: stripes sent out of step, long input pauses and a stop before one beat
+  int store_lag [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int pause_cycles = 0;
+  int pauses_done = 0;
+  int pauses_caught_up = 0;
+  bit hook_armed = 0;
+  bit hook_reached = 0;
+  bit hook_released = 0;
+  int hook_frame = 0;
+  int hook_stripe = 0;
+
+  // in_valid low while the partitions run on. A pause counts as caught up when blocks left during
+  // it and then none for 500 cycles, so every partition was waiting for input
+  task automatic pause_store();
+    int blocks_before_pause;
+
+    if (pause_cycles == 0 || store_abort)
+      return;
+    in_valid = 0;
+    blocks_before_pause = blocks_checked;
+    repeat (pause_cycles)
+      @(posedge clk);
+    @(negedge clk);
+    pauses_done++;
+    if (blocks_checked > blocks_before_pause && cycle - last_activity >= 500)
+      pauses_caught_up++;
+  endtask
+
+  // one pair column of one band step of one stripe, in the documented order
+  task automatic send_slot(int frame, int stripe, int step, int column);
+    if (step + 1 >= 0 && column < 248) begin
+      if (hook_armed && frame == hook_frame && step == -1 && column == 0 && stripe == hook_stripe) begin
+        in_valid = 0;
+        hook_armed = 0;
+        hook_reached = 1;
+        wait (hook_released);
+        @(negedge clk);
+      end
+      send_beat(frame, stripe, 0, step + 1, column);
+    end
+    if (step + 2 < frame_bands(frame) && column >= 8) begin
+      send_beat(frame, stripe, 1, step + 2, column - 8);
+      send_beat(frame, stripe, 2, step + 2, column - 8);
+    end
+  endtask
+
+  // stripe k runs store_lag[k] pair columns behind the documented order. Frames may start below
+  // 0, and the picture moves on through them
+  task automatic directed_store(int first_frame, int frames, bit current_first);
+    int step_frame [$];
+    int step_value [$];
+    int slots;
+    int longest_lag;
+    int slot;
+
+    store_running = 1;
+    @(negedge clk);
+    if (current_first) begin
+      for (int frame = first_frame; frame < first_frame + frames && !store_abort; frame++)
+        for (int step = -2; step <= frame_bands(frame) - 2 && !store_abort; step++) begin
+          for (int pair = 0; pair < 248 && step + 1 >= 0; pair++) begin
+            if (pair == 120)
+              pause_store();
+            send_current(frame, step + 1, pair);
+          end
+          for (int pair = 0; pair < 248 && step + 2 < frame_bands(frame); pair++) begin
+            if (pair == 20 || pair == 140)
+              pause_store();
+            send_references(frame, step + 2, pair);
+          end
+        end
+    end else begin
+      for (int frame = first_frame; frame < first_frame + frames; frame++)
+        for (int step = -2; step <= frame_bands(frame) - 2; step++) begin
+          step_frame.push_back(frame);
+          step_value.push_back(step);
+        end
+      slots = 256 * step_frame.size();
+      longest_lag = 0;
+      for (int stripe = 0; stripe < 8; stripe++)
+        if (store_lag[stripe] > longest_lag)
+          longest_lag = store_lag[stripe];
+
+      for (int time_slot = 0; time_slot < slots + longest_lag && !store_abort; time_slot++) begin
+        if (time_slot < slots && (time_slot % 256 == 60 || time_slot % 256 == 190))
+          pause_store();
+        for (int stripe = 0; stripe < 8; stripe++) begin
+          slot = time_slot - store_lag[stripe];
+          if (slot >= 0 && slot < slots)
+            send_slot(step_frame[slot / 256], stripe, step_value[slot / 256], slot % 256);
+        end
+      end
+    end
+    in_valid = 0;
+    in_data = 0;
+    in_tag = 0;
+    store_running = 0;
+  endtask
+
   // east sink
   int stall_left = 0;
   int long_stalls = 0;
@@ -621,6 +762,8 @@ module mfsr_tb;
   int seen [8][2 * MAX_BANDS][120];
   longint frame_end [8][MAX_FRAMES];
   int blocks_checked = 0;
+  int blocks_ignored = 0;
+  bit east_ignore = 0;
   int lower_checked = 0;
   int last_column_checked = 0;
   int mismatches = 0;
@@ -649,7 +792,7 @@ module mfsr_tb;
       listed = 0;
       if (stripe_frame[stripe] < epoch_frames)
         $display("stripe %0d: %0d blocks received, frame %0d incomplete", stripe, stripe_blocks[stripe], stripe_frame[stripe]);
-      for (int row = 0; row < 2 * picture.bands && stripe_frame[stripe] < epoch_frames; row++)
+      for (int row = 0; row < 2 * frame_bands(stripe_frame[stripe]) && stripe_frame[stripe] < epoch_frames; row++)
         for (int column = 0; column < 120 && listed < 3; column++)
           if (seen[stripe][row][column] == stripe_frame[stripe]) begin
             $display("  missing row %0d column %0d", row, column);
@@ -683,7 +826,11 @@ module mfsr_tb;
     frame = stripe_frame[stripe];
     name = $sformatf("block stripe %0d row %0d column %0d (tag %h)", stripe, row, column, tag);
 
-    if (row >= 2 * picture.bands || column >= 120) begin
+    if (east_ignore) begin
+      blocks_ignored++;
+      return;
+    end
+    if (row >= 2 * frame_bands(frame) || column >= 120) begin
       fail({name, ": tag outside the picture"});
       return;
     end
@@ -698,7 +845,7 @@ module mfsr_tb;
     if (irq_checking && frame >= 1 && row >= 2 && irq_rises < frame)
       fail($sformatf("%s: frame %0d is past band 0 but only %0d frame-done interrupts were seen", name, frame, irq_rises));
 
-    expected = case_words[crc_index(picture.bands, frame, stripe, row, column)];
+    expected = expected_crc(frame, stripe, row, column);
     crc = block_crc(block);
     if (crc != expected) begin
       mismatches++;
@@ -716,7 +863,7 @@ module mfsr_tb;
     last_column_checked += column == 119;
     stripe_blocks[stripe]++;
     frame_blocks[stripe]++;
-    if (frame_blocks[stripe] == 240 * picture.bands) begin
+    if (frame_blocks[stripe] == 240 * frame_bands(frame)) begin
       frame_end[stripe][frame] = cycle;
       frame_blocks[stripe] = 0;
       stripe_frame[stripe]++;
@@ -1088,6 +1235,267 @@ module mfsr_tb;
     check_frame_registers(0);
   endtask
 
+  // long pauses of the west stream while blocks that read the missing rows are due
+  task automatic pause_test(bit current_first);
+    if (!$value$plusargs("pause=%d", pause_cycles))
+      pause_cycles = 3000;
+    program_config(0, 1);
+    irq_checking = 1;
+    start_epoch(frames_to_run);
+    last_activity = cycle;
+    watching = 1;
+    fork
+      directed_store(0, frames_to_run, current_first);
+    join_none
+    finish_video();
+    check_frame_registers(1);
+    $display("%0d pauses of %0d cycles, %0d of them with every partition waiting for input at the end",
+             pauses_done, pause_cycles, pauses_caught_up);
+    if (pauses_caught_up == 0)
+      fail("no pause made the partitions wait for input");
+  endtask
+
+  task automatic wait_stripe_blocks(int stripe, int blocks);
+    while (stripe_blocks[stripe] < blocks)
+      @(posedge clk);
+  endtask
+
+  // stripe k runs 12k pair columns behind stripe 0, so the partitions reach each frame start apart.
+  // Once stripe 0 has sent a block of frame 2, that frame has begun with the settings of before
+  task automatic seam_video();
+    string progress;
+
+    for (int stripe = 0; stripe < 8; stripe++)
+      store_lag[stripe] = 12 * stripe;
+    program_config(0, 1);
+    irq_checking = 1;
+    start_epoch(frames_to_run);
+    last_activity = cycle;
+    watching = 1;
+    fork
+      directed_store(0, frames_to_run, 0);
+    join_none
+    wait_stripe_blocks(0, blocks_before(2) + 1);
+    progress = "";
+    for (int stripe = 0; stripe < 8; stripe++)
+      progress = {progress, $sformatf(" %0d", stripe_blocks[stripe] - blocks_before(2))};
+    $display("stripe 0 sent its first block of frame 2 at cycle %0d; blocks into frame 2 per stripe:%s", cycle, progress);
+  endtask
+
+  task automatic cfg_seam_test();
+    if (switch_frame != 3 || case_words[42] == case_words[7] || case_words[43] != case_words[8])
+      fatal($sformatf("case %s must switch only the base weight, at frame 3", case_name));
+    for (int entry = 0; entry < 32; entry++)
+      if (case_words[44 + entry] != case_words[9 + entry])
+        fatal($sformatf("case %s must switch only the base weight, at frame 3", case_name));
+    seam_video();
+    apb_write(BASE_WEIGHT_ADDRESS, case_words[42]);
+    $display("base weight %0d written by cycle %0d, expected in every stripe from frame 3", case_words[42], cycle);
+    expect_register(BASE_WEIGHT_ADDRESS, shadow[BASE_WEIGHT_ADDRESS >> 2], "BASE_WEIGHT");
+    finish_video();
+    check_frame_registers(1);
+  endtask
+
+  task automatic bands_seam_test();
+    string second;
+
+    second = "seam1";
+    void'($value$plusargs("case_b=%s", second));
+    load_second_case(second, 3);
+    seam_video();
+    apb_write(BANDS_ADDRESS, bands_b);
+    $display("band count %0d written by cycle %0d, expected in every stripe from frame 3", bands_b, cycle);
+    expect_register(BANDS_ADDRESS, shadow[BANDS_ADDRESS >> 2], "BANDS");
+    finish_video();
+    check_frame_registers(1);
+  endtask
+
+  // rst_n alone after the band 0 start beats of frame -1 for stripes 0 to 3 and before those of
+  // stripes 4 to 7. The frame store carries on, and every stripe must give frames 0 to 2
+  task automatic reset_start_test();
+    program_config(0, 1);
+    east_ignore = 1;
+    hook_frame = -1;
+    hook_stripe = 4;
+    hook_armed = 1;
+    last_activity = cycle;
+    watching = 1;
+    fork
+      directed_store(-2, frames_to_run + 2, 0);
+    join_none
+    wait (hook_reached);
+    watching = 0;
+    $display("rst_n asserted at cycle %0d, after the band 0 start beats of frame -1 for stripes 0 to 3 (%0d blocks of frame -2 not checked)",
+             cycle, blocks_ignored);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 0;
+    repeat (40)
+      @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1;
+    repeat (100)
+      @(posedge clk);
+
+    shadow_reset();
+    program_config(0, 1);
+    east_ignore = 0;
+    irq_checking = 1;
+    start_epoch(frames_to_run);
+    last_activity = cycle;
+    watching = 1;
+    hook_released = 1;
+    $display("frame store resumes at cycle %0d with the band 0 start beat of frame -1 for stripe 4", cycle);
+    finish_video();
+    check_frame_registers(1);
+  endtask
+
+  // pclk edge of the last completed access
+  real last_completion = 0;
+
+  always @(posedge pclk)
+    if (apb_psel && apb_penable && apb_pready)
+      last_completion = $realtime;
+
+  // presetn alone, asserted `offset` ns after the setup phase of a write
+  task automatic presetn_at(real offset, bit [11:0] address, bit [31:0] data, output bit done);
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] first_read;
+    bit [31:0] later_read;
+    bit [31:0] ignored;
+    bit error;
+    bit aborted;
+
+    old_value = shadow[address >> 2];
+    new_value = stored_value(address, data);
+    fork
+      apb_access(1, address, data, ignored, error, aborted);
+      begin
+        @(apb_setup);
+        #(offset);
+        presetn = 0;
+      end
+    join
+    if (!aborted && error)
+      fail($sformatf("write to %h ended with pslverr before presetn", address));
+    repeat (2)
+      @(posedge pclk);
+    #3.1;
+    presetn = 1;
+
+    apb_read(address, first_read);
+    if (first_read != old_value && first_read != new_value)
+      fail($sformatf("presetn %0.1f ns into a write of %h to %h: reads %h, expected %h or %h",
+                     offset, data, address, first_read, old_value, new_value));
+    if (!aborted && first_read != new_value)
+      fail($sformatf("write to %h completed before presetn but reads %h", address, first_read));
+    repeat (40)
+      @(posedge pclk);
+    apb_read(address, later_read);
+    if (later_read != first_read)
+      fail($sformatf("presetn %0.1f ns into a write to %h: reads %h after it and %h 40 pclk cycles later",
+                     offset, address, first_read, later_read));
+    shadow[address >> 2] = later_read;
+    done = later_read == new_value && new_value != old_value;
+  endtask
+
+  // rst_n alone while a write waits for apb_pready, from every clk cycle of the write on. No write
+  // completes while rst_n is asserted. A write that completes without pslverr after rst_n fell must
+  // read back, one with pslverr must not have been made, and one completed before rst_n fell is
+  // cleared by it
+  localparam real PENDING_BOUND_NS = 200.0;
+
+  task automatic reset_pending_test();
+    bit [31:0] read_data;
+    bit [31:0] expected;
+    bit [31:0] data;
+    bit [11:0] address;
+    bit error;
+    bit aborted;
+    bit done;
+    real asserted;
+    real released;
+    real completed;
+    real latest;
+    int width;
+    int performed;
+    int refused;
+    int cleared;
+    int presetn_done;
+
+    performed = 0;
+    refused = 0;
+    cleared = 0;
+    latest = 0;
+    for (int delay = 0; delay <= 90; delay++) begin
+      address = delay % 3 == 0 ? BASE_WEIGHT_ADDRESS : delay % 3 == 1 ? BANDS_ADDRESS : WEIGHT_ADDRESS + 12'(4 * (delay % 32));
+      data = 32'(33 + delay % 30);
+      width = delay % 2 == 1 ? 150 : 3;
+      asserted = 0;
+      released = 0;
+      last_completion = 0;
+      fork
+        apb_access(1, address, data, read_data, error, aborted);
+        begin
+          @(apb_setup);
+          repeat (delay)
+            @(posedge clk);
+          #(clk_period * 0.3);
+          rst_n = 0;
+          asserted = $realtime;
+          repeat (width)
+            @(posedge clk);
+          #(clk_period * 0.37);
+          rst_n = 1;
+          released = $realtime;
+        end
+      join
+      completed = last_completion;
+      shadow_reset();
+
+      if (aborted)
+        fail($sformatf("rst_n %0d clk cycles into a write to %h: the access ended without apb_pready", delay, address));
+      if (completed > released && completed - released > latest)
+        latest = completed - released;
+      if (completed > asserted && completed < released)
+        fail($sformatf("rst_n %0d clk cycles into a write to %h: apb_pready %0.1f ns after rst_n fell, while it was asserted",
+                       delay, address, completed - asserted));
+      if (completed > released + PENDING_BOUND_NS)
+        fail($sformatf("rst_n %0d clk cycles into a write to %h: apb_pready %0.1f ns after rst_n rose", delay, address,
+                       completed - released));
+
+      if (!error && completed > asserted) begin
+        expected = stored_value(address, data);
+        performed++;
+      end else if (error) begin
+        expected = shadow[address >> 2];
+        refused++;
+      end else begin
+        expected = shadow[address >> 2];
+        cleared++;
+      end
+      repeat (4)
+        @(posedge pclk);
+      apb_read(address, read_data);
+      if (read_data != expected)
+        fail($sformatf("rst_n %0d clk cycles into a write of %h to %h (rst_n for %0d cycles): pslverr %b, completed %0.1f ns after rst_n fell, reads %h, expected %h",
+                       delay, data, address, width, error, completed - asserted, read_data, expected));
+      shadow[address >> 2] = read_data;
+    end
+    $display("rst_n during a pending write: %0d completed and performed, %0d completed with pslverr, %0d completed before rst_n; latest apb_pready %0.1f ns after rst_n rose",
+             performed, refused, cleared, latest);
+
+    presetn_done = 0;
+    for (int step = 0; step <= 30; step++) begin
+      address = step % 2 == 0 ? BASE_WEIGHT_ADDRESS : WEIGHT_ADDRESS + 12'(4 * (step % 32));
+      presetn_at(2.5 * step, address, 32'(33 + step), done);
+      presetn_done += int'(done);
+    end
+    $display("presetn during a pending write: performed at %0d of 31 offsets", presetn_done);
+    check_registers();
+  endtask
+
   // clamps and read-only registers, before any video
   task automatic register_rules();
     apb_write(BANDS_ADDRESS, 0);
@@ -1232,13 +1640,19 @@ module mfsr_tb;
       "pan": case_name = "pan1";
       "ties": case_name = "ties1";
       "discard": case_name = "unity1";
+      "pause": case_name = "pan";
+      "pause_late": case_name = "motion";
+      "cfg_seam", "bands_seam": case_name = "seam";
+      "reset_start": case_name = "restart";
+      "reset_pending": case_name = "order1";
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
     load_case();
     case (test_name)
       "workload": frames_to_run = case_frames;
-      "reset_core", "reset_apb": frames_to_run = 1;
+      "reset_core", "reset_apb", "reset_pending": frames_to_run = 1;
+      "pause", "pause_late", "cfg_seam", "bands_seam", "reset_start": frames_to_run = case_frames;
       default: frames_to_run = 2;
     endcase
     void'($value$plusargs("frames=%d", frames_to_run));
@@ -1256,6 +1670,12 @@ module mfsr_tb;
       "pan": $display("run pan: coded pixels in a (%0d, %0d) pan, random east back-pressure with long stalls and random west gaps (seed %0d), %0d frames; every block against the model", picture.motion_y, picture.motion_x, seed, frames_to_run);
       "ties": $display("run ties: flat tiles with many equal SADs, whole current band first, then both references, %0d frames; every block against the model", frames_to_run);
       "discard": $display("run discard: beats before each role's band 0, role 3 beats and %0d beats after pair 247 of every band, all to be discarded, base weight 1, %0d frames with the frame-done interrupt left pending; then presetn and rst_n released with test_mode low and high, apb_irq and in_ready back two edges sooner in test mode; every block against the model", OVERRUN_BEATS, frames_to_run);
+      "pause": $display("run pause: %0d frames of %0d bands in the documented order, in_valid low for long pauses at pair columns 60 and 190 of every band step; every block against the model", frames_to_run, picture.bands);
+      "pause_late": $display("run pause_late: %0d frames of %0d bands, whole current band first, in_valid low for long pauses at current pair 120 and reference pairs 20 and 140; every block against the model", frames_to_run, picture.bands);
+      "cfg_seam": $display("run cfg_seam: %0d frames, stripe k 12k pair columns behind stripe 0, base weight written once stripe 0 has begun frame 2; every block against the model with the new weight from frame 3 in every stripe", frames_to_run);
+      "bands_seam": $display("run bands_seam: %0d frames, stripe k 12k pair columns behind stripe 0, band count written once stripe 0 has begun frame 2 and sent from frame 3; every block against the model", frames_to_run);
+      "reset_start": $display("run reset_start: rst_n alone between the band 0 start beats of stripes 3 and 4, frame store carrying on; frames 0 to %0d of every stripe against the model as the first frames after reset, FRAMES and frame-done interrupts", frames_to_run - 1);
+      "reset_pending": $display("run reset_pending: rst_n alone at every clk cycle of a pending write, then presetn alone at quarter-period offsets of one; apb_pready bound, read back after each");
       default: ;
     endcase
 
@@ -1279,6 +1699,12 @@ module mfsr_tb;
       "reset_apb": reset_apb_test();
       "discard": discard_test();
       "workload": workload_test();
+      "pause": pause_test(0);
+      "pause_late": pause_test(1);
+      "cfg_seam": cfg_seam_test();
+      "bands_seam": bands_seam_test();
+      "reset_start": reset_start_test();
+      "reset_pending": reset_pending_test();
       "ties", "order": video_test(1);
       "motion": begin
         register_rules();

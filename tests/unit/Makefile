@@ -18,7 +18,13 @@ RUNS := latency_c4:4:+test=latency+stripe=3 \
         motion_s3:4:+test=candidates+case=motionlimit+frames=2+stripe=3+last_row \
         pan_s0:4:+test=candidates+case=pan+frames=2+stripe=0+stalls
 
-.PHONY: unit latency part_candidates part_edges part_motion part_pan $(foreach run,$(RUNS),$(word 1,$(subst :, ,$(run))))
+# directed runs with the window read check bound into the partition: name, plusargs
+CHECK := $(ROOT)/tb/window_read_check.sv
+DIRECTED_RUNS := pause_s3:+test=candidates+case=pan+stripe=3+pause=3000 \
+                 pause_late_s7:+test=candidates+case=motion+stripe=7+order=current_first+pause=3000
+
+.PHONY: unit latency part_candidates part_edges part_motion part_pan directed directed-bad \
+  $(foreach run,$(RUNS) $(DIRECTED_RUNS),$(word 1,$(subst :, ,$(run))))
 
 unit: latency part_candidates part_edges part_motion part_pan
 
@@ -44,3 +50,28 @@ $(word 1,$(1)): $(BUILD)/c$(word 2,$(1))/part_tb
 endef
 
 $(foreach run,$(RUNS),$(eval $(call unit_run,$(subst :, ,$(run)))))
+
+directed: pause_s3 pause_late_s7
+
+$(BUILD)/checked/part_tb: $(RTL) $(MODELS) $(BENCH) $(CHECK)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) -GCANDIDATES=4 --Mdir $(BUILD)/checked -o part_tb $(RTL) $(MODELS) $(BENCH) $(CHECK) > $(BUILD)/checked.log 2>&1
+
+define directed_run
+$(word 1,$(1)): $(BUILD)/checked/part_tb
+	cd $(ROOT) && timeout 900 $$< $(subst +, +,$(word 2,$(1))) > $(BUILD)/$(word 1,$(1)).log 2>&1 || true
+	grep -B3 -x -E 'BENCH (PASS|FAIL)' $(BUILD)/$(word 1,$(1)).log
+	grep -qx 'BENCH PASS' $(BUILD)/$(word 1,$(1)).log
+endef
+
+$(foreach run,$(DIRECTED_RUNS),$(eval $(call directed_run,$(subst :, ,$(run)))))
+
+# the waits forced open, which the read check must report: all of them, and the fuse's wait for the
+# next band alone, where the fuse would take the old band's word
+directed-bad: $(BUILD)/checked/part_tb
+	cd $(ROOT) && timeout 900 $< +test=candidates +case=pan +stripe=3 +pause=3000 +break_waits > $(BUILD)/pause_bad.log 2>&1 || true
+	if grep -qx 'BENCH PASS' $(BUILD)/pause_bad.log; then echo "the read check passed with the waits forced open"; false; fi
+	grep -m1 "window_read_check.*reads .* which holds\|window_read_check.*but its slots hold" $(BUILD)/pause_bad.log
+	cd $(ROOT) && timeout 900 $< +test=candidates +case=pan +stripe=3 +pause=3000 +break_fuse_wait > $(BUILD)/pause_fuse_bad.log 2>&1 || true
+	if grep -qx 'BENCH PASS' $(BUILD)/pause_fuse_bad.log; then echo "the read check passed with the fuse wait forced open"; false; fi
+	grep -m1 "window_read_check.*base of block .* which holds" $(BUILD)/pause_fuse_bad.log

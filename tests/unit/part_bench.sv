@@ -38,6 +38,9 @@ module part_bench (
   int checked_rows = 0;
   bit extended = 0;
   int test_mode_frame = -1;
+  int pause_cycles = 0;
+  int pauses_done = 0;
+  int pauses_caught_up = 0;
   int errors = 0;
   longint cycle = 0;
   longint last_activity = 0;
@@ -161,6 +164,21 @@ module part_bench (
     send_word(role, band, pair, word);
   endtask
 
+  // px_valid held low while the partition runs on, so that its blocks catch up with the input.
+  // A pause counts as caught up when blocks left during it and then stopped for 500 cycles
+  task automatic pause_input();
+    int blocks_before;
+
+    if (pause_cycles == 0)
+      return;
+    blocks_before = blocks_checked;
+    repeat (pause_cycles)
+      @(negedge clk);
+    pauses_done++;
+    if (blocks_checked > blocks_before && cycle - last_activity >= 500)
+      pauses_caught_up++;
+  endtask
+
   task automatic drain_input();
     while (credits != 2)
       @(negedge clk);
@@ -187,13 +205,21 @@ module part_bench (
       for (int step = -2; step <= bands - 2; step++) begin
         if (order == "current_first") begin
           if (step + 1 >= 0)
-            for (int pair = 0; pair < 248; pair++)
+            for (int pair = 0; pair < 248; pair++) begin
+              if (pair == 120)
+                pause_input();
               send_beat(frame, 0, step + 1, pair);
+            end
           if (step + 2 < bands)
-            for (int pair = 0; pair < 248; pair++)
+            for (int pair = 0; pair < 248; pair++) begin
+              if (pair == 20 || pair == 140)
+                pause_input();
               send_references(frame, step + 2, pair);
+            end
         end else begin
           for (int column = 0; column < 256; column++) begin
+            if (column == 60 || column == 190)
+              pause_input();
             if (step + 1 >= 0 && column < 248)
               send_beat(frame, 0, step + 1, column);
             if (step + 2 < bands && column >= 8)
@@ -320,6 +346,7 @@ module part_bench (
     void'($value$plusargs("order=%s", order));
     void'($value$plusargs("bands=%d", configured_bands));
     void'($value$plusargs("test_mode_frame=%d", test_mode_frame));
+    void'($value$plusargs("pause=%d", pause_cycles));
     random_ready = $test$plusargs("stalls");
     input_gaps = $test$plusargs("gaps");
     random_state = 32'h9E3779B9 * 32'(seed + 1) | 32'h1;
@@ -352,6 +379,8 @@ module part_bench (
         $display("input gaps and reserved-role beats");
       if (random_ready)
         $display("blk_ready random");
+      if (pause_cycles > 0)
+        $display("px_valid low for %0d cycles at fixed pairs of every band step", pause_cycles);
     end else if (test_name == "latency") begin
       picture.bands = 2;
       frames = 3;
@@ -421,6 +450,12 @@ module part_bench (
     if (band_pulses != frames * (checked_rows / 2) || frame_pulses != (extended ? 0 : frames))
       fail($sformatf("%0d stat_band_done and %0d stat_frame_done pulses for %0d frames of %0d block rows",
                      band_pulses, frame_pulses, frames, checked_rows));
+    if (pause_cycles > 0) begin
+      $display("%0d input pauses, %0d of them with the partition waiting for input at the end", pauses_done,
+               pauses_caught_up);
+      if (pauses_caught_up == 0)
+        fail("no input pause made the partition wait for its input");
+    end
     closing = 1;
     repeat (2)
       @(negedge clk);
