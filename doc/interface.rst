@@ -88,11 +88,11 @@ Top ports
    * - ``apb_pready``
      - out
      - 1
-     - transfer complete, low while ``presetn`` is asserted
+     - transfer complete, low while ``presetn`` or ``rst_n`` is asserted
    * - ``apb_pslverr``
      - out
      - 1
-     - set only for an access dropped by ``rst_n``
+     - set only for an access refused by ``rst_n`` (section Resets)
    * - ``apb_irq``
      - out
      - 1
@@ -250,7 +250,7 @@ acknowledge returns, so ``apb_pready`` is low for several ``pclk`` cycles and th
 any number of wait states. A write took 7 ``pclk`` edges from the setup phase to completion in
 ``test=reset_apb``. Reads of unmapped addresses return 0. Writes to unmapped addresses and
 to read-only registers are ignored. Bits outside the fields read 0 and are ignored on write.
-``apb_pslverr`` is 0 except for an access dropped by ``rst_n``.
+``apb_pslverr`` is 0 except for an access refused by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -461,18 +461,25 @@ Resets
    * - Reset
      - Ports
    * - ``rst_n`` asserted
-     - ``in_ready`` and ``out_valid`` low. An APB access that has not been performed waits with
-       ``apb_pready`` low. ``apb_irq`` falls once the cleared FRAME_DONE and IRQ_EN pass the
-       synchronizer.
+     - ``in_ready`` and ``out_valid`` low. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` low,
+       so no APB access completes. ``apb_irq`` falls once the cleared FRAME_DONE and IRQ_EN pass
+       the synchronizer.
    * - ``rst_n`` released
      - Registers at their reset values. ``in_ready`` rises, and west beats are discarded up to the
        next frame-start beat, so every stripe starts with the same frame. The first frame has no
-       valid reference and outputs the base blocks, and the second uses reference 0 only.
+       valid reference and outputs the base blocks, and the second uses reference 0 only. APB
+       accesses held or refused by the reset complete (section Where requests meet).
    * - ``presetn`` asserted
      - ``apb_pready``, ``apb_prdata``, ``apb_pslverr`` and ``apb_irq`` low. Both streams, the
        configuration and the counters on ``clk`` carry on unchanged.
    * - ``presetn`` released
      - ``apb_irq`` returns to FRAME_DONE and IRQ_EN. Accesses are served as before.
+
+An APB access whose access phase has begun when ``rst_n`` is asserted is held, performed after
+the release and completed with ``apb_pslverr`` = 0, so its write is in effect after the reset.
+An access whose access phase begins while ``rst_n`` is asserted is refused. It completes after
+the release with ``apb_pslverr`` = 1 and read data 0, and its write is not made. Only
+``presetn`` abandons an access.
 
 Where requests meet
 -------------------
@@ -497,21 +504,21 @@ Where requests meet
    * - A west beat for a partition with no free slot
      - The top holds it, the beats behind it wait and ``in_ready`` falls. Nothing is lost or
        reordered.
-   * - An APB access that begins while ``rst_n`` is asserted, or whose request has not reached the
-       ``clk`` side when ``rst_n`` is asserted
-     - ``apb_pready`` stays low. The ``clk`` side answers 63 ``clk`` cycles after it leaves reset,
-       and the access then completes with ``apb_pslverr`` = 1 and read data 0. It is not
-       performed.
-   * - An APB access that begins as ``rst_n`` is released
-     - The order is free. If its request reaches the ``clk`` side after that side has left reset,
-       the access is performed normally. If the request was already waiting, it completes with
-       ``apb_pslverr`` = 1 and is not performed. It is never performed in part or with other
-       address or data.
-   * - ``rst_n`` asserted after an APB access was performed on ``clk`` and before it completed
-     - The access completes with ``apb_pslverr`` = 0 and its read data, also while ``rst_n`` is
-       still asserted, or with ``apb_pslverr`` = 1 and read data 0 if the reset cut its
-       acknowledge before the ``pclk`` side saw it. The reset leaves every register at its reset
-       value, so a write made before it does not survive it in either case.
+   * - ``rst_n`` asserted during the access phase of an APB access, whether or not it has been
+       performed on ``clk``
+     - ``apb_pready`` stays low until ``rst_n`` is released. The access is then performed on the
+       reset registers, again if it had been performed before, and completes with
+       ``apb_pslverr`` = 0 at most 100 ns after the release. A read returns the value after the
+       reset.
+   * - An APB access whose access phase begins while ``rst_n`` is asserted
+     - ``apb_pready`` stays low until ``rst_n`` is released. The access then completes with
+       ``apb_pslverr`` = 1 and read data 0 at most 50 ns after the release. It is not performed.
+   * - An APB access whose access phase begins as ``rst_n`` is asserted, or in the first two
+       ``pclk`` cycles after its release
+     - The order is free. The access is either refused or performed and completed normally. It is
+       never performed in part or with other address or data.
+   * - ``rst_n`` asserted after an APB access has completed
+     - The reset returns every register to its reset value, so the write does not survive it.
    * - An APB access while ``presetn`` is asserted
      - Not accepted, ``apb_pready`` is low.
    * - ``presetn`` during a pending access

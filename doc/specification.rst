@@ -665,7 +665,8 @@ the partition registers about 120 ps late at the fast corner and call for hold b
 input in the spine.
 
 Each domain's reset enters through one ``reset_sync``, which asserts at once and releases on its
-clock. Its two flops are the only ones with an asynchronous reset, and in test mode its output
+clock. ``rst_n`` also passes a second ``reset_sync`` on ``pclk`` for the APB side. The flops of the
+three ``reset_sync`` are the only ones with an asynchronous reset, and in test mode their output
 follows the reset pin. All other registers reset synchronously. Datapath registers have no reset
 where no output can see them before they are written. The partitions receive the synchronized core
 reset through register stages, so that they leave reset no later than the top units that talk to
@@ -683,18 +684,33 @@ A reset of one domain alone leaves the other running (finding R6).
   stripe whose references opened one frame after its current band would wait for them for good
   and stop the west stream.
 
-  An APB access that reaches ``cfg_cdc`` during the reset waits and then completes with an error,
-  without being performed. The ``clk`` side answers such a request 63 cycles after the release,
-  about six ``pclk`` periods, so that an acknowledge from before the reset has left the ``pclk``
-  synchronizer. An access already performed on ``clk`` completes without error if its acknowledge
-  reaches ``pclk``, possibly while ``rst_n`` is still asserted, and with the error otherwise.
-  Either way the reset returns the register to its reset value, and every access completes. The
-  ``pclk`` domain carries on.
+  The ``pclk`` domain carries on, and no APB access completes while ``rst_n`` is asserted. The
+  ``pclk`` side sees the core reset through a ``reset_sync`` of its own on ``pclk``, which asserts
+  with the pin and releases on the second ``pclk`` edge after it, and ``apb_regs`` holds
+  ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` low while it is asserted. An access whose
+  access phase had begun before ``rst_n`` was asserted is held. The ``pclk`` side drops its
+  request, because the reset clears whatever the ``clk`` side has done for it, and requests the
+  access again with the same address and data once its view of the reset is released. The access is
+  so performed after the reset, a second time if the ``clk`` side had already performed it, and
+  completes with ``apb_pslverr`` = 0 at most 10 ``pclk`` cycles (100 ns) after ``rst_n`` is
+  released. That is 8 cycles for the release and one round trip through both synchronizers, and one
+  more for each synchronizer that resolves late. A read returns the value after the reset. An
+  access whose access phase begins while ``rst_n`` is asserted is refused. It is not performed and
+  completes with ``apb_pslverr`` = 1 and read data 0 at most 5 ``pclk`` cycles (50 ns) after the
+  release. This is the only use of ``apb_pslverr``, so a write that completes with
+  ``apb_pslverr`` = 0 after ``rst_n`` fell is in effect after the reset, and one that completes
+  with ``apb_pslverr`` = 1 is not. A write that completed before ``rst_n`` fell is undone by the reset.
+
+  After the reset the ``clk`` side waits for the request to fall before it takes a new one,
+  since a request that it still sees then was raised before the reset. This is safe because
+  that side leaves reset seven ``clk`` cycles after ``rst_n`` is released, and the ``pclk`` side
+  raises a request no sooner than three ``pclk`` cycles after it.
 * ``presetn`` resets ``apb_regs`` and the ``pclk`` side of ``cfg_cdc`` and changes nothing on
-  ``clk``. An access pending at that moment is either performed exactly as issued or not at all,
-  and the master sees no completion for it, so its write may already have taken effect. Its held
-  address and data have no reset, so it cannot be performed with other values. The
-  ``pclk`` side starts no new request until it sees the acknowledge low.
+  ``clk``. It is the only reset that abandons an APB access. An access pending at that moment is
+  either performed exactly as issued or not at all, and the master sees no completion for it, so
+  its write may already have taken effect. Its held address and data have no reset, so it
+  cannot be performed with other values. The ``pclk`` side starts no new request until it sees
+  the acknowledge low.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
@@ -774,7 +790,7 @@ block, and reference bands b-1 to b+1 where they exist. The check is shown to fa
      - every block, frame-done interrupts, cycles per block
    * - ``test=reset_core``
      - ``rst_n`` alone in band 1, accesses across and just after it
-     - reset values, dropped accesses, frame done after four bands
+     - reset values, accesses refused by ``rst_n``, frame done after four bands
    * - ``test=reset_apb``
      - ``presetn`` alone on each ``pclk`` cycle of a pending write and during a read
      - each write made whole or not at all, access just after ``presetn``

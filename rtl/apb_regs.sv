@@ -1,6 +1,7 @@
 module apb_regs (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -21,6 +22,7 @@ module apb_regs (
 );
 
   logic irq_seen;
+  logic response_enable;
 
   // access phase, carried to the clk side
   assign start = apb_psel & apb_penable;
@@ -28,10 +30,11 @@ module apb_regs (
   assign start_address = apb_paddr[11:2];
   assign start_write_data = apb_pwdata[8:0];
 
-  // response, cleared from the moment presetn asserts
-  assign apb_pready = response_valid & rst_n;
-  assign apb_prdata = response_read_data & {32{rst_n}};
-  assign apb_pslverr = response_error & rst_n;
+  // response, cleared from the moment presetn or rst_n asserts
+  assign response_enable = rst_n & core_rst_n;
+  assign apb_pready = response_valid & response_enable;
+  assign apb_prdata = response_read_data & {32{response_enable}};
+  assign apb_pslverr = response_error & response_enable;
 
   // interrupt pin
   sync_2ff u_irq_sync (

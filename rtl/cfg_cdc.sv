@@ -1,6 +1,7 @@
 module cfg_cdc (
   input  logic        pclk,
   input  logic        apb_rst_n,
+  input  logic        apb_core_rst_n,
   input  logic        start,
   input  logic        start_write,
   input  logic [9:0]  start_address,
@@ -19,7 +20,6 @@ module cfg_cdc (
 );
 
   typedef enum logic [1:0] {
-    CORE_START,
     CORE_IDLE,
     CORE_ACCESS,
     CORE_HOLD
@@ -29,6 +29,9 @@ module cfg_cdc (
   logic       capture;
   logic       request;
   logic       ack_seen;
+  logic       started;
+  logic       first;
+  logic       refused;
   logic       held_write;
   logic [9:0] held_address;
   logic [8:0] held_write_data;
@@ -36,9 +39,7 @@ module cfg_cdc (
   core_state_t core_state;
   logic        acknowledge;
   logic        request_seen;
-  logic [5:0]  settle_count;
   logic [31:0] held_read_data;
-  logic        held_error;
 
   // pclk side
   sync_2ff u_ack_sync (
@@ -47,30 +48,44 @@ module cfg_cdc (
     .q   (ack_seen)
   );
 
+  // an access phase that begins while the core is in reset is refused. one that began earlier
+  // is held and requested again once the core is out of reset, because the reset has cleared
+  // whatever the clk side did for it.
+  assign first = start & ~started;
+
   // the completing cycle still shows psel and penable
-  assign capture = start & ~request & ~armed & ~ack_seen & ~response_valid;
+  assign capture = start & apb_core_rst_n & ~refused & ~request & ~armed & ~ack_seen & ~response_valid;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       armed <= 1'b0;
       request <= 1'b0;
+      started <= 1'b0;
+      refused <= 1'b0;
       response_valid <= 1'b0;
       response_read_data <= '0;
       response_error <= 1'b0;
     end else begin
+      started <= start;
+      refused <= start & (refused | (first & ~apb_core_rst_n));
       response_valid <= 1'b0;
       response_read_data <= '0;
       response_error <= 1'b0;
-      if (request) begin
+      if (!apb_core_rst_n) begin
+        armed <= 1'b0;
+        request <= 1'b0;
+      end else if (request) begin
         if (ack_seen) begin
           request <= 1'b0;
           response_valid <= 1'b1;
           response_read_data <= held_write ? 32'd0 : held_read_data;
-          response_error <= held_error;
         end
       end else if (armed) begin
         armed <= 1'b0;
         request <= 1'b1;
+      end else if (refused & start & ~response_valid) begin
+        response_valid <= 1'b1;
+        response_error <= 1'b1;
       end else if (capture) begin
         armed <= 1'b1;
       end
@@ -93,27 +108,17 @@ module cfg_cdc (
     .q   (request_seen)
   );
 
+  // leave reset waiting for the request to fall. a request seen now was raised before the reset,
+  // and pclk raises it again on the fourth pclk edge after rst_n is released at the earliest,
+  // while this side leaves reset on the seventh clk edge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      core_state <= CORE_START;
+      core_state <= CORE_HOLD;
       acknowledge <= 1'b0;
       access_valid <= 1'b0;
-      settle_count <= '0;
     end else begin
       access_valid <= 1'b0;
       case (core_state)
-        // answer a request found at reset release with an error only after 63 cycles, about six
-        // pclk periods. an acknowledge from before the reset can still be in the pclk synchronizer,
-        // and the response it captures must not change under it.
-        CORE_START: begin
-          if (!request_seen) begin
-            core_state <= CORE_IDLE;
-          end else if (&settle_count) begin
-            acknowledge <= 1'b1;
-            core_state <= CORE_HOLD;
-          end
-          settle_count <= settle_count + 6'd1;
-        end
         CORE_IDLE: begin
           if (request_seen) begin
             access_valid <= 1'b1;
@@ -146,12 +151,8 @@ module cfg_cdc (
 
   // response held for the pclk side, so no reset
   always_ff @(posedge clk) begin
-    if (core_state == CORE_START && request_seen && &settle_count) begin
-      held_read_data <= '0;
-      held_error <= 1'b1;
-    end else if (core_state == CORE_ACCESS && access_done) begin
+    if (core_state == CORE_ACCESS && access_done) begin
       held_read_data <= access_read_data;
-      held_error <= 1'b0;
     end
   end
 

@@ -29,6 +29,7 @@ module mfsr_top (
 
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_core_reset_n;
   logic [4:0] reset_stage;
   logic top_reset_n;
 
@@ -80,6 +81,14 @@ module mfsr_top (
     .rst_n_out (apb_reset_n)
   );
 
+  // the core reset seen on pclk, so that apb_pready falls with rst_n and a pending access waits
+  reset_sync u_apb_core_reset (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_core_reset_n)
+  );
+
   // partitions in column c take stage c and leave reset c + 2 cycles after core_reset_n,
   // counting their own input register. the top units release with stage 4, so that no
   // partition is still in reset when they first talk to it, but enter reset at once.
@@ -129,6 +138,7 @@ module mfsr_top (
   apb_regs u_apb_regs (
     .pclk               (pclk),
     .rst_n              (apb_reset_n),
+    .core_rst_n         (apb_core_reset_n),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -151,6 +161,7 @@ module mfsr_top (
   cfg_cdc u_cfg_cdc (
     .pclk               (pclk),
     .apb_rst_n          (apb_reset_n),
+    .apb_core_rst_n     (apb_core_reset_n),
     .start              (start),
     .start_write        (start_write),
     .start_address      (start_address),
@@ -167,6 +178,14 @@ module mfsr_top (
     .access_done        (access_done),
     .access_read_data   (access_read_data)
   );
+
+  // apb_pready is read on clk here by the assertion alone
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      assert (!apb_pready)
+        else $error("apb_pready high while the core reset is asserted");
+    end
+  end
 
   frame_seq u_frame_seq (
     .clk                  (clk),
