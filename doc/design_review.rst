@@ -145,6 +145,54 @@ input gaps and four-band frames under east stalls.
        specification says so.
      - ``latency`` issues reads and counts the cycles to the minimum register.
 
+A second reading of the plan against the requirements gave four more cases. Each was run as a
+directed test of the top-level testbench (``make directed``) on the RTL of the first full pass,
+and the design was changed where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13
+     - A long pause of the frame store could let a search, refine or fuse read window-buffer words
+       of the next band before they are written.
+     - serious
+     - None needed. Every sweep, refine and base read already waits on the written count of its
+       frame role. Assertions on those reads and on the write order were added.
+     - ``test=pause`` and ``test=pause_late`` (3,000-cycle pauses at the points of greatest lead)
+       and the unit runs ``pause_s3`` and ``pause_late_s7``, with a bound check of every window
+       read. They passed on the first RTL.
+   * - R14
+     - Each partition took a new configuration at its own frame start, so a write near a frame
+       boundary split one frame between two base weights or two band counts.
+     - serious
+     - ``frame_seq`` begins each frame in all partitions with one broadcast, once every
+       partition has finished the previous frame, and ``part_cfg`` copies the configuration only
+       on it.
+     - ``test=cfg_seam`` and ``test=bands_seam`` failed with CRC mismatches in stripes 1 to 3 of
+       frame 2 and pass now.
+   * - R15
+     - After a core reset in the middle of the band-0 start beats, stripes 4 to 7 processed frame
+       n and stripes 0 to 3 waited for n+1, and the west stream then stopped.
+     - serious
+     - ``stripe_dist`` discards every beat until one frame-start beat (band 0 of the previous
+       frame for stripe 0) and opens all stripes from it.
+     - ``test=reset_start`` failed with stripes 0 to 3 silent and ``in_ready`` low for good, and
+       passes now.
+   * - R16
+     - An APB write made on ``clk`` just before ``rst_n`` was acknowledged without error but
+       cleared by the reset, and some accesses completed while ``rst_n`` was asserted.
+     - serious
+     - ``apb_pready`` is held low during ``rst_n``. An access caught by it is made again after
+       release and then completed, and only ``presetn`` abandons an access.
+     - ``test=reset_pending`` failed with 30 lost writes and 16 completions during the reset, and
+       passes now.
+
 Synthesis and placement have been run (``part_synth_1``, ``part_place_1`` to ``part_place_3``).
 The partition still synthesizes to about 2.5 times the size in R8 and above its cell limit, as
 the Macaw-MFSR specification gives under Size. The scan shift simulation, flat timing, the clock

@@ -884,6 +884,27 @@ The RTL was frozen at commit 9d5e609, the last commit that changed ``rtl/``. The
 both levels were fixed then. Any later change to the RTL needs a reason from a report, a review
 or a failing test, and is recorded with it.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - Assertions on window reads and write order in ``search_ctrl``, ``halfpel_interp`` and
+       ``win_buffer``, with no change of logic
+     - Review case R13 (design review), checked by ``test=pause`` and ``test=pause_late``
+   * - One frame begin for all partitions from ``frame_seq``, configuration copied only on it
+       (``frame_seq``, ``part_cfg``, ``search_ctrl``, ``stripe_dist``, ``mfsr_part``,
+       ``mfsr_top``)
+     - ``test=cfg_seam`` and ``test=bands_seam`` failed (R14)
+   * - Discard of every west beat until the frame-start beat after ``rst_n`` (``stripe_dist``)
+     - ``test=reset_start`` failed (R15)
+   * - An APB access caught by ``rst_n`` held and made after release (``cfg_cdc``, ``apb_regs``,
+       ``mfsr_top``)
+     - ``test=reset_pending`` failed (R16)
+
+The outlines below stay as they were fixed.
+
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1
    :widths: 30 35 35

@@ -69,4 +69,4 @@ ci-function-part:
 
 # the legs share no files, so they run side by side
 ci: signoff-validate
-	$(MAKE) -j5 --output-sync=target ci-model ci-unit-coverage signoff-function-top ci-function-part ci-physical
+	$(MAKE) -j5 --output-sync=target ci-model ci-unit-coverage signoff-function-top ci-function-part ci-physical directed

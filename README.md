@@ -118,7 +118,7 @@ The project's own checks, each with a `-bad` twin that must fail on a broken inp
 
 The directed runs of the test plan (specification, section Verification) are started with
 `make directed`, or one at a time with `make directed-NAME`, and their window read check is shown
-to fail with `make directed-bad`. They are not part of `make ci` until the design passes them.
+to fail with `make directed-bad`. `make ci` runs them too.
 
 The project needs these tools: `signoff` (the sign-off command, version 1.6d), Yosys with
 `read_slang`, OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, KLayout with
