@@ -88,11 +88,11 @@ Top ports
    * - ``apb_pready``
      - out
      - 1
-     - transfer complete, low while ``presetn`` is asserted
+     - transfer complete, low while ``presetn`` or ``rst_n`` is asserted
    * - ``apb_pslverr``
      - out
      - 1
-     - set only for an access dropped by ``rst_n``
+     - set only for an access refused by ``rst_n`` (section Resets)
    * - ``apb_irq``
      - out
      - 1
@@ -151,18 +151,36 @@ sends:
 #. the previous frame's band s+2, pair c-8, and then the same band and pair of the frame before,
    if 0 <= s+2 < N and c >= 8.
 
-Frames follow back to back. All three roles are sent in each frame, also while a reference is not
-valid yet. Such a reference is written but not read. A frame takes 3 x 248 x 8 x N beats, 1,607,040
-at 270 bands, which is under a tenth of the cycles in a frame at 60 frames/s.
+Frames follow back to back. The first beat of each frame in this order, pair 0 of the previous
+frame's band 0 for stripe 0 in step -2, is its frame-start beat. All three roles are sent in each
+frame, also while a reference is not valid yet. Such a reference is written but not read. A frame
+takes 3 x 248 x 8 x N beats, 1,607,040 at 270 bands, which is under a tenth of the cycles in a
+frame at 60 frames/s.
 
 In this order the current band leads the references by eight pairs, which the eight spare words of
 the current ring absorb, and the references trail the refine stage that releases their slots
 (finding R1).
 
-Any other order works in which, for each stripe and role, bands and pairs arrive in order and no
-current beat waits behind a reference beat of the same stripe. Sending the whole current band first
-is one example. An order in which a current beat waits behind a reference beat can stop the stream
-for good. ``in_ready`` then stays low, and nothing is lost or reordered.
+Any other order works in which the frame-start beat comes first, for each stripe and role bands
+and pairs arrive in order, no current beat waits behind a reference beat of the same stripe, and
+every beat of a frame, of all stripes, comes before the first beat of the next frame. Sending the
+whole current band first in each step is one example. An order that breaks one of these rules can
+stop the stream for good, because a current beat waits behind a reference beat, or a partition
+that has finished a frame waits for the others before it starts the next. ``in_ready`` then stays
+low, and nothing is lost or reordered.
+
+Frame start
+~~~~~~~~~~~
+
+The frame-start beat is the start beat of band 0 of the previous frame (role 1) for stripe 0, so
+``in_tag`` = 0x5000. The frame store sends it before every other beat of its frame, of any role and
+stripe. It is an ordinary beat with its own word, not an extra one.
+
+After ``rst_n`` the top accepts and discards every west beat until a frame-start beat arrives, and
+from that beat on it passes the stream to the partitions. All eight partitions therefore begin with
+the same frame, and each receives all three roles of it from band 0. If ``rst_n`` is released after
+the frame-start beat of a frame has been sent, the rest of that frame is discarded in every stripe
+and processing resumes with the next frame.
 
 Input handling
 ~~~~~~~~~~~~~~
@@ -177,7 +195,8 @@ start beats of each role, so the band field must follow that count and each band
 pairs of each role. The following beats are accepted and discarded, and their slot is freed at
 once:
 
-* after ``rst_n``, all beats of a role up to that role's start beat of band 0,
+* after ``rst_n``, all beats ahead of the first frame-start beat, which the top discards,
+* in a partition after ``rst_n``, all beats of a role up to that role's start beat of band 0,
 * a beat that is not a start beat and follows pair 247 of its band,
 * all beats of role 3.
 
@@ -231,7 +250,7 @@ acknowledge returns, so ``apb_pready`` is low for several ``pclk`` cycles and th
 any number of wait states. A write took 7 ``pclk`` edges from the setup phase to completion in
 ``test=reset_apb``. Reads of unmapped addresses return 0. Writes to unmapped addresses and
 to read-only registers are ignored. Bits outside the fields read 0 and are ignored on write.
-``apb_pslverr`` is 0 except for an access dropped by ``rst_n``.
+``apb_pslverr`` is 0 except for an access refused by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -305,11 +324,12 @@ Configuration
 
 ``frame_seq`` holds the one copy of the configuration on ``clk`` and broadcasts each write of
 SAD_SHIFT, BANDS, BASE_WEIGHT or WEIGHT to all partitions over ``cfg_*``. A partition stores a write
-at once in its staged copy and copies the staged values to its active copy at its next frame
-start, so a write takes effect at the next frame start of each partition. A partition starts a
-frame when it has finished the previous one and pair 0 of the new frame's first current band has
-arrived, so a write made after ``rst_n`` and before the stream begins applies from the first frame.
-IRQ_EN takes effect at once. ``rst_n`` returns all registers to their reset values.
+at once in its staged copy and copies the staged values to its active copy when the frame begins.
+All partitions begin a frame on the same broadcast, so every block of a frame, in every stripe, is
+processed with one configuration. Which frame a write applies from is given in the Macaw-MFSR
+specification, section Frame begin. A write made after ``rst_n`` and before the stream starts
+applies from the first frame. IRQ_EN takes effect at once. ``rst_n`` returns all registers to their
+reset values.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -409,7 +429,8 @@ its ports are timed against ``clk``.
    * - ``cfg_addr``
      - in
      - 6
-     - 0 to 31 table entry, 32 band count, 33 base weight, 34 SAD shift, others ignored
+     - 0 to 31 table entry, 32 band count, 33 base weight, 34 SAD shift, 35 frame begin (data 0),
+       others ignored
    * - ``cfg_data``
      - in
      - 9
@@ -440,17 +461,25 @@ Resets
    * - Reset
      - Ports
    * - ``rst_n`` asserted
-     - ``in_ready`` and ``out_valid`` low. An APB access waits with ``apb_pready`` low.
-       ``apb_irq`` falls once the cleared FRAME_DONE and IRQ_EN pass the synchronizer.
+     - ``in_ready`` and ``out_valid`` low. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` low,
+       so no APB access completes. ``apb_irq`` falls once the cleared FRAME_DONE and IRQ_EN pass
+       the synchronizer.
    * - ``rst_n`` released
-     - Registers at their reset values. ``in_ready`` rises, and beats are discarded as described
-       under input handling. The first frame has no valid reference and outputs the base blocks,
-       and the second uses reference 0 only.
+     - Registers at their reset values. ``in_ready`` rises, and west beats are discarded up to the
+       next frame-start beat, so every stripe starts with the same frame. The first frame has no
+       valid reference and outputs the base blocks, and the second uses reference 0 only. APB
+       accesses held or refused by the reset complete (section Where requests meet).
    * - ``presetn`` asserted
      - ``apb_pready``, ``apb_prdata``, ``apb_pslverr`` and ``apb_irq`` low. Both streams, the
        configuration and the counters on ``clk`` carry on unchanged.
    * - ``presetn`` released
      - ``apb_irq`` returns to FRAME_DONE and IRQ_EN. Accesses are served as before.
+
+An APB access whose access phase has begun when ``rst_n`` is asserted is held, performed after
+the release and completed with ``apb_pslverr`` = 0, so its write is in effect after the reset.
+An access whose access phase begins while ``rst_n`` is asserted is refused. It completes after
+the release with ``apb_pslverr`` = 1 and read data 0, and its write is not made. Only
+``presetn`` abandons an access.
 
 Where requests meet
 -------------------
@@ -475,30 +504,36 @@ Where requests meet
    * - A west beat for a partition with no free slot
      - The top holds it, the beats behind it wait and ``in_ready`` falls. Nothing is lost or
        reordered.
-   * - An APB access while ``rst_n`` is asserted
-     - ``apb_pready`` stays low. The ``clk`` side answers 63 ``clk`` cycles after it leaves reset,
-       and the access then completes with ``apb_pslverr`` = 1 and read data 0. It is not
-       performed.
-   * - An APB access that begins as ``rst_n`` is released
-     - The order is free. If its request reaches the ``clk`` side after that side has left reset,
-       the access is performed normally. If the request was already waiting, it completes with
-       ``apb_pslverr`` = 1 and is not performed. It is never performed in part or with other
-       address or data.
+   * - ``rst_n`` asserted during the access phase of an APB access, whether or not it has been
+       performed on ``clk``
+     - ``apb_pready`` stays low until ``rst_n`` is released. The access is then performed on the
+       reset registers, again if it had been performed before, and completes with
+       ``apb_pslverr`` = 0 at most 100 ns after the release. A read returns the value after the
+       reset.
+   * - An APB access whose access phase begins while ``rst_n`` is asserted
+     - ``apb_pready`` stays low until ``rst_n`` is released. The access then completes with
+       ``apb_pslverr`` = 1 and read data 0 at most 50 ns after the release. It is not performed.
+   * - An APB access whose access phase begins as ``rst_n`` is asserted, or in the first two
+       ``pclk`` cycles after its release
+     - The order is free. The access is either refused or performed and completed normally. It is
+       never performed in part or with other address or data.
+   * - ``rst_n`` asserted after an APB access has completed
+     - The reset returns every register to its reset value, so the write does not survive it.
    * - An APB access while ``presetn`` is asserted
      - Not accepted, ``apb_pready`` is low.
    * - ``presetn`` during a pending access
      - The order is free. The access is either performed exactly as issued or not at all, and the
-       master sees no completion for it. In ``test=reset_apb`` a write was not performed when
-       ``presetn`` was asserted on ``pclk`` cycles 0 to 2 of it and was performed on cycles 3 to 7.
+       master sees no completion for it, so a write can have taken effect without completing. In
+       ``test=reset_apb`` a write was not performed when ``presetn`` was asserted on ``pclk``
+       cycles 0 to 2 of it and was performed on cycles 3 to 7.
    * - An APB access in the first cycle after ``presetn``
      - Performed normally. Its request starts once the ``clk`` side has dropped the acknowledge of
        any request still pending, so it can take extra wait states.
    * - A configuration write during a frame
-     - Readable at once. Each partition applies it from its next frame start. A write that
-       reaches a partition just after that partition's frame start applies from the frame after,
-       so near a frame boundary the partitions can take the same write one frame apart. To change
-       all partitions at the same frame, the write is made during the frame before, away from its
-       first and last band.
+     - Readable at once. All partitions apply it from the next frame that begins after it.
+   * - A configuration write while a frame begins
+     - The order is free. The write applies from that frame or from the next, in all partitions
+       alike.
    * - Two writes to one register before a frame start
      - The later write is applied.
    * - Frame done and a write of 1 to FRAME_DONE in the same ``clk`` cycle
@@ -516,5 +551,5 @@ Where requests meet
      - ``out_collect`` grants round robin, four beats per grant.
    * - ``rst_n`` in mid-traffic
      - ``in_ready`` and ``out_valid`` fall, and beats and blocks in flight are lost. After release
-       each partition discards each role's beats until that role's start beat of band 0, and the
-       configuration stays at its reset values until it is written again.
+       the top discards west beats up to the next frame-start beat, so all stripes restart with the
+       same frame, and the configuration stays at its reset values until it is written again.

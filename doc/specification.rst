@@ -319,7 +319,9 @@ lanes have taken its second column (finding R3).
 
 ``win_buffer`` also keeps the written counts (``cur_wr_count`` and one count per reference). Each
 counts the pairs written since reset, 248 per band, and is updated at the end of the cycle in which
-the macro write is made, so a read accepted in the next cycle sees the data.
+the macro write is made, so a read accepted in the next cycle sees the data. A role's words are
+written in arrival order with consecutive sequence numbers, so each count is the fill pointer of its
+role, and every word of that role below it has been written.
 
 Release
 ~~~~~~~
@@ -333,14 +335,27 @@ A word may be overwritten only after its last reader has read it (finding R2).
   fuse of (2b+1, j) releases pairs up to 2j+5, and the fuse of (2b+1, 119) releases the whole band.
   Pairs 0 to 3 and 245 to 247 have no reader.
 
-Before its sweep a block waits until each valid reference has band b+1 written through pair
-min(2j+9, 247) and the current band b is written through pair min(2j+6, 247). The fuse of lower
-block (2b+1, j) waits until current band b+1 is written through pair 2j+6. Bands -1 and N are not
+A word may be read only once it has been written for the band that the read names. The west
+stream can pause for any time, so every read waits on the fill pointers and never on a lead of the
+input. Before its sweep a block waits until each valid reference has band b+1 written through pair
+min(2j+9, 247) and the current band b is written through pair min(2j+6, 247). The refine reads of a
+block lie in the pairs and bands that its sweep read, so they need no wait of their own, and the
+base reads of band b are covered by the same wait. The fuse of lower block (2b+1, j) waits until
+current band b+1 is written through pair 2j+6. Bands -1 and N and invalid references are not
 awaited. In a one-band frame the block waits for band 0 of each valid reference instead, because no
 earlier band has waited for it. In longer frames this rule (band min(b+1, N-1)) adds no wait. A
-write waits until its word is released. Two assertions in ``win_buffer`` check the rules. A macro
-write to an unreleased word fails (finding R2), and so does the reload of a sweep column register
-before the lanes have taken its second column (finding R3).
+write waits until its word is released.
+
+Assertions check the rules.
+
+* In ``win_buffer``, a macro write fails when its word is unreleased (finding R2) or is not the next
+  word of its role, and the reload of a sweep column register fails before the lanes have taken its
+  second column (finding R3).
+* In ``search_ctrl``, a sweep read fails when the sequence number of its word is not below the fill
+  pointer of its role. A reference read is checked at its word of band b+1 (band b in the last
+  band), which covers the bands below it.
+* In ``halfpel_interp``, a base read of band b or b+1 fails in the same way against
+  ``cur_wr_count``.
 
 Search schedule
 ~~~~~~~~~~~~~~~
@@ -432,12 +447,12 @@ The search, refine and fuse stages and ``blk_out`` hold four consecutive blocks,
 interval is that of the search stage. The refine and fuse figures come from a unit bench of the
 refine side with side reads accepted on half of the cycles, which is not kept in the repository.
 
-A frame starts only when the refine side is idle and pair 0 of the frame's first current band has
-been written, so the first block of a frame waits for the previous frame to drain. The sustained
-workload run (``test=workload``, four frames of one band in the documented order) measured 156.5
-cycles per block over the frames after the first, frame starts included, which puts the cost of a
-frame start at about 120 cycles. That figure, not this derivation, is held to the limit of 180
-cycles.
+A frame begins only when every partition has finished the previous one (see Frame begin), so the
+first block of a frame waits until the last block of the previous frame has left the slowest
+partition. The sustained workload run (``test=workload``, four frames of one band in the
+documented order) measured 156.9 cycles per block over the frames after the first, frame begins
+included, which puts the cost of a frame begin at about 215 cycles. That figure, not this
+derivation, is held to the limit of 180 cycles.
 
 On each buffer the sweep uses 2 preload reads and 8 reads per row of candidates, 74 reads in 156
 cycles. The remaining 82 cycles carry the refine reads, the base reads and about one write, since
@@ -478,7 +493,7 @@ references' figures. The search stage then takes 17L + 3 cycles.
      - 74,683
 
 The setting is the smallest one whose measured interval under the sustained workload meets 180
-cycles. Setting 5 costs a lane and saves no cycle. The default is 4, which measured 156.5 cycles
+cycles. Setting 5 costs a lane and saves no cycle. The default is 4, which measured 156.9 cycles
 per block in ``test=workload`` and is the smallest of the three. The unit test
 ``part_candidates`` runs the partition at all three settings.
 
@@ -552,14 +567,16 @@ band is written and 248n when that band begins, counted modulo 65536. The fuse o
 ring address (``desc_cur_base`` + 248 + p) mod 256.
 
 ``part_cfg`` keeps a staged copy, written at once by ``cfg_*``, and an active copy, loaded from it
-at the partition's frame start. ``search_ctrl`` starts a new frame only when ``pipe_idle`` is high,
-its own last descriptor of the frame has been accepted and that block's ``fuse_done`` has been
-counted, so a block always finishes with the configuration it started with. The frame also waits
-for pair 0 of its first current band. After reset a partition therefore starts frame 0 with the
-first current beat of band 0, and a configuration written before the stream begins applies from
-frame 0. The active copy is given to the
-units as ``cfg_table`` (entry i at ``[6i +: 6]``), ``cfg_base_weight``, ``cfg_sad_shift`` and
-``cfg_bands``. Its reset values are those of the register file.
+when the frame begin (``cfg_addr`` 35) arrives. The begin also sets ``frame_open``, which the
+partition's frame start (``frame_start`` from ``search_ctrl``) clears. ``search_ctrl`` starts a
+frame only when ``frame_open`` and ``pipe_idle`` are high, its own last descriptor of the previous
+frame has been accepted and that block's ``fuse_done`` has been counted, and pair 0 of the frame's
+first current band has been written. Two assertions check the copy. The one in ``search_ctrl``
+fails if ``frame_open`` is high while a block of the partition is in the search, refine or fuse
+stage, and the one in ``part_cfg`` fails on a begin that arrives before the previous one has
+started a frame. The active copy is given to the units as ``cfg_table`` (entry i at
+``[6i +: 6]``), ``cfg_base_weight``, ``cfg_sad_shift`` and ``cfg_bands``. Its reset values are
+those of the register file.
 
 Top
 ---
@@ -571,8 +588,9 @@ Top
    * - Unit
      - Function
    * - ``stripe_dist``
-     - skid buffer at the west edge (``in_ready`` from a register), register pipeline east along
-       the spine, credit counter per partition
+     - skid buffer at the west edge (``in_ready`` from a register), discard up to the first
+       frame-start beat after reset, register pipeline east along the spine, credit counter per
+       partition
    * - ``out_collect``
      - round robin over the eight ``blk_*`` streams, four beats per grant, pipeline east to
        ``out_*``
@@ -582,12 +600,47 @@ Top
      - carries each APB access to ``clk`` by request and acknowledge and returns its read data
    * - ``frame_seq``
      - the one copy of the configuration, status and counters on ``clk``, broadcast of ``cfg_*``,
-       band and frame counting from ``stat_*``, frame-done interrupt
+       frame begin, band and frame counting from ``stat_*``, frame-done interrupt
 
 Each partition has two input slots, so ``stripe_dist`` starts with two credits per partition and
 sends a beat only with a credit. Configuration writes are broadcast to all partitions through a
 register pipeline. A band counts as done when all eight partitions have pulsed ``stat_band_done``
 for it, with one pending flag per partition, and a frame likewise with ``stat_frame_done``.
+
+Frame begin
+~~~~~~~~~~~
+
+Every block of a frame, in all eight stripes, is processed with one configuration. To this end
+``frame_seq`` begins each frame in all partitions with one broadcast, and a partition copies its
+staged configuration to its active copy only on that broadcast. Frame k (counted from 0 after
+``rst_n``) begins in the first ``clk`` cycle in which both of these hold:
+
+* all eight partitions have pulsed ``stat_frame_done`` for frame k-1 (at once for frame 0),
+* the start beat of current band 0 of frame k has been accepted on ``in_*`` for at least one
+  stripe.
+
+The broadcast is a ``cfg_*`` transfer to address 35. It waits one cycle if a register write is
+being broadcast, so a write that ``frame_seq`` performs in the cycle of the begin applies to the
+new frame. A partition starts the frame once the broadcast has arrived and pair 0 of its first
+current band has been written. Because the broadcast follows the last block of frame k-1 out of
+every partition, no block of that frame sees the new values, and because all partitions copy on
+the same broadcast, they also agree on the band count and so on where each frame ends.
+
+Seen from the ports, a write whose access has completed before the first start beat of current
+band 0 of frame k is sent applies from frame k at the latest. A write whose access starts after
+FRAMES has reached k and after such a start beat has been accepted applies from frame k+1. A write
+between these bounds applies from frame k or k+1, in all partitions alike. Software that writes the next frame's configuration on the frame-done interrupt
+therefore has it applied from the next frame if the frame store holds that frame's first beats
+back until the writes have completed.
+
+``stripe_dist`` reports each accepted start beat of a current band 0 with its stripe
+(``frame_arrival``, ``frame_arrival_stripe``). ``frame_seq`` keeps for each stripe the number of
+such beats less the frames begun, which stays between -1 and 2, and the second condition holds
+when one of these counts is positive. A partition that has finished a frame waits for the others,
+so the frames of different stripes must not overlap in the west stream (Macaw-MFSR interface,
+section Documented order). The frame begin also requires all stripes to restart on the same frame
+after ``rst_n``, because a partition that is one frame behind the others would hold back the
+begin for good.
 
 Clocks and resets
 -----------------
@@ -612,7 +665,8 @@ the partition registers about 120 ps late at the fast corner and call for hold b
 input in the spine.
 
 Each domain's reset enters through one ``reset_sync``, which asserts at once and releases on its
-clock. Its two flops are the only ones with an asynchronous reset, and in test mode its output
+clock. ``rst_n`` also passes a second ``reset_sync`` on ``pclk`` for the APB side. The flops of the
+three ``reset_sync`` are the only ones with an asynchronous reset, and in test mode their output
 follows the reset pin. All other registers reset synchronously. Datapath registers have no reset
 where no output can see them before they are written. The partitions receive the synchronized core
 reset through register stages, so that they leave reset no later than the top units that talk to
@@ -622,15 +676,41 @@ A reset of one domain alone leaves the other running (finding R6).
 
 * ``rst_n`` resets all ``clk`` registers. The configuration returns to its reset values, the
   status and counters clear, ``in_ready`` and ``out_valid`` are low, and blocks in flight are lost.
-  After release each partition discards beats of a role until that role's start beat of band 0,
-  and the reference count starts again. An APB access that reaches ``cfg_cdc`` during the reset
-  waits and then completes with an error, without being performed. The ``clk`` side answers such
-  a request 63 cycles after the release, about six ``pclk`` periods, so that an acknowledge from
-  before the reset has left the ``pclk`` synchronizer. The ``pclk`` domain carries on.
+  After release ``stripe_dist`` discards every west beat up to the first frame-start beat (see the
+  Macaw-MFSR interface, section Frame start), so all eight partitions open on the same frame. Each
+  partition also discards the beats of a role until that role's start beat of band 0, and its
+  reference count starts again. All three roles of a partition must open on the same frame,
+  because ``search_ctrl`` compares the reference written counts with the current band count. A
+  stripe whose references opened one frame after its current band would wait for them for good
+  and stop the west stream.
+
+  The ``pclk`` domain carries on, and no APB access completes while ``rst_n`` is asserted. The
+  ``pclk`` side sees the core reset through a ``reset_sync`` of its own on ``pclk``, which asserts
+  with the pin and releases on the second ``pclk`` edge after it, and ``apb_regs`` holds
+  ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` low while it is asserted. An access whose
+  access phase had begun before ``rst_n`` was asserted is held. The ``pclk`` side drops its
+  request, because the reset clears whatever the ``clk`` side has done for it, and requests the
+  access again with the same address and data once its view of the reset is released. The access is
+  so performed after the reset, a second time if the ``clk`` side had already performed it, and
+  completes with ``apb_pslverr`` = 0 at most 10 ``pclk`` cycles (100 ns) after ``rst_n`` is
+  released. That is 8 cycles for the release and one round trip through both synchronizers, and one
+  more for each synchronizer that resolves late. A read returns the value after the reset. An
+  access whose access phase begins while ``rst_n`` is asserted is refused. It is not performed and
+  completes with ``apb_pslverr`` = 1 and read data 0 at most 5 ``pclk`` cycles (50 ns) after the
+  release. This is the only use of ``apb_pslverr``, so a write that completes with
+  ``apb_pslverr`` = 0 after ``rst_n`` fell is in effect after the reset, and one that completes
+  with ``apb_pslverr`` = 1 is not. A write that completed before ``rst_n`` fell is undone by the reset.
+
+  After the reset the ``clk`` side waits for the request to fall before it takes a new one,
+  since a request that it still sees then was raised before the reset. This is safe because
+  that side leaves reset seven ``clk`` cycles after ``rst_n`` is released, and the ``pclk`` side
+  raises a request no sooner than three ``pclk`` cycles after it.
 * ``presetn`` resets ``apb_regs`` and the ``pclk`` side of ``cfg_cdc`` and changes nothing on
-  ``clk``. An access pending at that moment is either performed exactly as issued or not at all.
-  Its held address and data have no reset, so it cannot be performed with other values. The
-  ``pclk`` side starts no new request until it sees the acknowledge low.
+  ``clk``. It is the only reset that abandons an APB access. An access pending at that moment is
+  either performed exactly as issued or not at all, and the master sees no completion for it, so
+  its write may already have taken effect. Its held address and data have no reset, so it
+  cannot be performed with other values. The ``pclk`` side starts no new request until it sees
+  the acknowledge low.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
@@ -686,6 +766,86 @@ partition at ``CANDIDATES`` = 4. The test enable of each is the ``scan_en`` pin.
 registers neither ``scan_en`` nor ``test_mode``, because a registered copy would itself be in a
 chain and would change during shift. The macros are gated through ``ce_in``.
 
+Verification
+------------
+
+The top-level testbench (``tb/mfsr_tb.sv``) drives the west stream as the frame store would,
+reassembles the east stream by ``out_tag`` and compares the CRC-32 of every output block with the
+reference model's, taken from a case file in ``tests/cases`` that ``model/gen_cases.py`` writes.
+It fails on a duplicate or unexpected tag, on a broken stream or APB rule, and when no beat moves
+on ``in_*`` or ``out_*`` for 40,000 cycles. The partition bench (``tests/unit``) does the same for
+one stripe at the ``px_*`` and ``blk_*`` ports.
+
+The directed runs bind ``tb/window_read_check.sv`` into every partition. It follows the ``px_*``
+beats by the input rules of the interface, numbering the bands of each role from that role's first
+band 0 after ``rst_n``, and keeps for every macro word the band and pair last written there. Each
+macro write must be the next beat of its role, with its data. Each read must find the word that its
+block needs: the current band b for the search and the base, band b+1 for the base of a lower
+block, and reference bands b-1 to b+1 where they exist. The check is shown to fail by
+``make directed-bad``, which holds the block and fuse waits open.
+
+.. list-table:: Test plan
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``test=workload``
+     - five one-band frames in the documented order, 12 east stalls of 1,000 cycles in the last
+     - every block, frame-done interrupts, cycles per block
+   * - ``test=reset_core``
+     - ``rst_n`` alone in band 1, accesses across and just after it
+     - reset values, accesses refused by ``rst_n``, frame done after four bands
+   * - ``test=reset_apb``
+     - ``presetn`` alone on each ``pclk`` cycle of a pending write and during a read
+     - each write made whole or not at all, access just after ``presetn``
+   * - ``test=motion``, ``test=pan``, ``test=ties``
+     - motion to the search limit, a (-8, -8) pan with east stalls and west gaps, equal SADs
+     - every block, clamps, ties
+   * - ``test=discard``
+     - beats before band 0, role 3 beats, beats after pair 247
+     - every block, reset release in test mode
+   * - ``test=pause``
+     - ``in_valid`` low for 3,000 cycles at pair columns 60 and 190 of every band step, four
+       bands, three frames
+     - every block, no read of a word not yet written, at least one pause in which every
+       partition ran out of input
+   * - ``test=pause_late``
+     - whole current band first, so that the reference bands arrive late, with pauses at current
+       pair 120 and reference pairs 20 and 140
+     - as ``pause``
+   * - ``test=cfg_seam``
+     - stripe k sent 12k pair columns behind stripe 0, BASE_WEIGHT written once stripe 0 has sent
+       a block of frame 2
+     - frame 2 with the old base weight and frame 3 with the new one in every stripe
+   * - ``test=bands_seam``
+     - as ``cfg_seam``, BANDS written instead, frame 3 sent with the new count
+     - frame 2 with the old count and frame 3 with the new one in every stripe, FRAMES and
+       frame-done interrupts
+   * - ``test=reset_start``
+     - ``rst_n`` alone after the band 0 start beats of stripes 0 to 3 of a frame, before those of
+       stripes 4 to 7, the frame store carrying on
+     - the next frame is the first after reset in every stripe, three frames of every stripe,
+       FRAMES and frame-done interrupts
+   * - ``test=reset_pending``
+     - ``rst_n`` alone from each ``clk`` cycle of a pending write (3 or 150 cycles long), then
+       ``presetn`` alone at 2.5 ns steps of a pending write
+     - no ``apb_pready`` while ``rst_n`` is asserted and at most 200 ns after it rises, a write
+       completed without ``apb_pslverr`` after ``rst_n`` fell reads back, one with
+       ``apb_pslverr`` was not made, a write cut by ``presetn`` reads old or new and stays so
+   * - ``latency``, ``part_candidates``, ``part_edges``, ``part_motion``, ``part_pan``
+     - partition unit runs
+     - read-to-minimum latency, every block at ``CANDIDATES`` 4 to 6, stripes 0 and 7, the window
+       clamp
+   * - ``pause_s3``, ``pause_late_s7``
+     - ``px_valid`` low for 3,000 cycles at the positions of ``pause`` and ``pause_late``
+     - as ``pause``, for one partition
+
+Sign-off runs the first seven top-level tests, and ``make ci`` the unit runs. The directed runs
+are started with ``make directed`` (all of them), ``make directed-NAME`` (one top-level test) or
+``make -C tests/unit directed``. They stay out of ``make ci`` until the design passes them.
+
 Floorplan
 ---------
 
@@ -729,6 +889,27 @@ RTL freeze
 The RTL was frozen at commit 9d5e609, the last commit that changed ``rtl/``. The outlines of
 both levels were fixed then. Any later change to the RTL needs a reason from a report, a review
 or a failing test, and is recorded with it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - Assertions on window reads and write order in ``search_ctrl``, ``halfpel_interp`` and
+       ``win_buffer``, with no change of logic
+     - Review case R13 (design review), checked by ``test=pause`` and ``test=pause_late``
+   * - One frame begin for all partitions from ``frame_seq``, configuration copied only on it
+       (``frame_seq``, ``part_cfg``, ``search_ctrl``, ``stripe_dist``, ``mfsr_part``,
+       ``mfsr_top``)
+     - ``test=cfg_seam`` and ``test=bands_seam`` failed (R14)
+   * - Discard of every west beat until the frame-start beat after ``rst_n`` (``stripe_dist``)
+     - ``test=reset_start`` failed (R15)
+   * - An APB access caught by ``rst_n`` held and made after release (``cfg_cdc``, ``apb_regs``,
+       ``mfsr_top``)
+     - ``test=reset_pending`` failed (R16)
+
+The outlines below stay as they were fixed.
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1

@@ -29,6 +29,7 @@ module mfsr_top (
 
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_core_reset_n;
   logic [4:0] reset_stage;
   logic top_reset_n;
 
@@ -47,6 +48,8 @@ module mfsr_top (
   logic [7:0]        stat_band_done;
   logic [7:0]        stat_frame_done;
   logic [7:0][7:0]   part_scan_out;
+  logic              frame_arrival;
+  logic [2:0]        frame_arrival_stripe;
 
   logic        start;
   logic        start_write;
@@ -78,6 +81,14 @@ module mfsr_top (
     .rst_n_out (apb_reset_n)
   );
 
+  // the core reset seen on pclk, so that apb_pready falls with rst_n and a pending access waits
+  reset_sync u_apb_core_reset (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_core_reset_n)
+  );
+
   // partitions in column c take stage c and leave reset c + 2 cycles after core_reset_n,
   // counting their own input register. the top units release with stage 4, so that no
   // partition is still in reset when they first talk to it, but enter reset at once.
@@ -93,16 +104,18 @@ module mfsr_top (
 
   // west stream
   stripe_dist u_stripe_dist (
-    .clk       (clk),
-    .rst_n     (top_reset_n),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   (in_data),
-    .in_tag    (in_tag),
-    .px_valid  (px_valid),
-    .px_data   (px_data),
-    .px_tag    (px_tag),
-    .px_credit (px_credit)
+    .clk                  (clk),
+    .rst_n                (top_reset_n),
+    .in_valid             (in_valid),
+    .in_ready             (in_ready),
+    .in_data              (in_data),
+    .in_tag               (in_tag),
+    .px_valid             (px_valid),
+    .px_data              (px_data),
+    .px_tag               (px_tag),
+    .px_credit            (px_credit),
+    .frame_arrival        (frame_arrival),
+    .frame_arrival_stripe (frame_arrival_stripe)
   );
 
   // east stream
@@ -125,6 +138,7 @@ module mfsr_top (
   apb_regs u_apb_regs (
     .pclk               (pclk),
     .rst_n              (apb_reset_n),
+    .core_rst_n         (apb_core_reset_n),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -147,6 +161,7 @@ module mfsr_top (
   cfg_cdc u_cfg_cdc (
     .pclk               (pclk),
     .apb_rst_n          (apb_reset_n),
+    .apb_core_rst_n     (apb_core_reset_n),
     .start              (start),
     .start_write        (start_write),
     .start_address      (start_address),
@@ -164,21 +179,31 @@ module mfsr_top (
     .access_read_data   (access_read_data)
   );
 
+  // apb_pready is read on clk here by the assertion alone
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      assert (!apb_pready)
+        else $error("apb_pready high while the core reset is asserted");
+    end
+  end
+
   frame_seq u_frame_seq (
-    .clk               (clk),
-    .rst_n             (top_reset_n),
-    .access_valid      (access_valid),
-    .access_write      (access_write),
-    .access_address    (access_address),
-    .access_write_data (access_write_data),
-    .access_done       (access_done),
-    .access_read_data  (access_read_data),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          (cfg_addr),
-    .cfg_data          (cfg_data),
-    .stat_band_done    (stat_band_done),
-    .stat_frame_done   (stat_frame_done),
-    .irq_level         (irq_level)
+    .clk                  (clk),
+    .rst_n                (top_reset_n),
+    .access_valid         (access_valid),
+    .access_write         (access_write),
+    .access_address       (access_address),
+    .access_write_data    (access_write_data),
+    .access_done          (access_done),
+    .access_read_data     (access_read_data),
+    .cfg_valid            (cfg_valid),
+    .cfg_addr             (cfg_addr),
+    .cfg_data             (cfg_data),
+    .stat_band_done       (stat_band_done),
+    .stat_frame_done      (stat_frame_done),
+    .frame_arrival        (frame_arrival),
+    .frame_arrival_stripe (frame_arrival_stripe),
+    .irq_level            (irq_level)
   );
 
   // partitions, column c holds u_part<c> above the spine and u_part<c+4> below

@@ -5,6 +5,7 @@ module search_ctrl #(
   input  logic                      rst_n,
 
   output logic                      frame_start,
+  input  logic                      frame_open,
   input  logic [8:0]                cfg_bands,
   input  logic                      pipe_idle,
 
@@ -221,8 +222,8 @@ module search_ctrl #(
       frame_start <= 1'b0;
       case (frame_state)
         FRAME_WAIT: begin
-          // a frame starts once pair 0 of its first current band is written
-          if (!next_valid && !sweep_active && outstanding == 2'd0 && !fuse_running && pipe_idle
+          // a frame starts once it has begun at the top and pair 0 of its first current band is written
+          if (frame_open && !next_valid && !sweep_active && outstanding == 2'd0 && !fuse_running && pipe_idle
               && !cur_diff[15] && cur_diff != 16'd0) begin
             frame_start <= 1'b1;
             frame_state <= FRAME_LOAD;
@@ -247,6 +248,15 @@ module search_ctrl #(
           frames_seen <= frames_seen + 2'd1;
         end
       end
+    end
+  end
+
+  // the active configuration is copied when frame_open rises, so nothing may be in flight then
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(frame_open && !frame_start && (frame_state != FRAME_WAIT || next_valid || sweep_active
+                                               || outstanding != 2'd0 || fuse_running || !pipe_idle)))
+        else $error("configuration copied while a block of the frame is in flight");
     end
   end
 
@@ -405,6 +415,23 @@ module search_ctrl #(
     sweep_pair <= read_pair;
     sweep_odd <= command.left;
     current_address <= sweep_seq[7:0] + {sweep_col, 1'b0} + 8'd4 + 8'(step_position[0]);
+  end
+
+  // reads of unwritten words
+  // A reference read is checked at its pair of band b+1 (band b in the last band), because each
+  // role writes its words in order and the earlier bands are then complete.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      sweep_written0: assert (!(sweep_read && sweep_refs[0])
+                              || signed'(ref_wr_count0 - sweep_seq - (sweep_last ? 16'd0 : 16'd248) - 16'(sweep_pair)) > 0)
+        else $error("sweep read of reference 0 pair %0d before the word was written", sweep_pair);
+      sweep_written1: assert (!(sweep_read && sweep_refs[1])
+                              || signed'(ref_wr_count1 - sweep_seq - (sweep_last ? 16'd0 : 16'd248) - 16'(sweep_pair)) > 0)
+        else $error("sweep read of reference 1 pair %0d before the word was written", sweep_pair);
+      current_written: assert (!current_read
+                               || signed'(cur_wr_count - sweep_seq - {8'd0, 8'(current_address - sweep_seq[7:0])}) > 0)
+        else $error("read of current ring address %0d before the word was written", current_address);
+    end
   end
 
   // command pipeline to the window stage

@@ -8,7 +8,9 @@ module stripe_dist (
   output logic [7:0]        px_valid,
   output logic [3:0][127:0] px_data,
   output logic [3:0][11:0]  px_tag,
-  input  logic [7:0]        px_credit
+  input  logic [7:0]        px_credit,
+  output logic              frame_arrival,
+  output logic [2:0]        frame_arrival_stripe
 );
 
   logic         head_valid;
@@ -22,6 +24,9 @@ module stripe_dist (
   logic         head_free;
   logic         dispatch;
   logic [2:0]   destination;
+  logic         frame_open;
+  logic         head_frame_start;
+  logic         head_discard;
 
   logic [7:0][1:0] credit;
   logic [7:0]      has_credit;
@@ -33,12 +38,27 @@ module stripe_dist (
   logic [3:0][127:0] stage_data;
   logic [3:0][11:0]  stage_tag;
 
+  localparam logic [14:0] FRAME_START_TAG = {1'b1, 2'd1, 3'd0, 9'd0};
+
   // west skid buffer, ready is held low from the moment reset asserts
   assign in_ready = ready & rst_n;
   assign accept = in_valid & in_ready;
   assign destination = head_tag[11:9];
-  assign dispatch = head_valid & has_credit[destination];
-  assign head_free = ~head_valid | dispatch;
+
+  // drop every beat ahead of the first frame-start beat after reset,
+  // so that all stripes and roles open on the same frame
+  assign head_frame_start = head_tag == FRAME_START_TAG;
+  assign head_discard = head_valid & ~frame_open & ~head_frame_start;
+  assign dispatch = head_valid & ~head_discard & has_credit[destination];
+  assign head_free = ~head_valid | dispatch | head_discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (dispatch) begin
+      frame_open <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,6 +85,20 @@ module stripe_dist (
       spare_data <= in_data;
       spare_tag <= in_tag;
     end
+  end
+
+  // start beat of a current band 0, the first beat of a stripe's frame. Taken at dispatch,
+  // so that beats discarded ahead of the frame-start beat are never counted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_arrival <= 1'b0;
+    end else begin
+      frame_arrival <= dispatch && head_tag[14] && head_tag[13:12] == 2'd0 && head_tag[8:0] == 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_arrival_stripe <= head_tag[11:9];
   end
 
   // credits per partition
