@@ -45,11 +45,11 @@ foreach net [$block getNets] {
 # that also sized and buffered (35 buffers, 15 resized) stopped in the reroute with DRT-1231,
 # a pin beside a moved cell left without an access point
 # the incremental global route is opened because a cell swap notifies it, and crashes if it
-# was never started
+# was never started. It is never closed, since closing it routed the swapped cells' nets again
+# and took their detailed wires (74 nets left open)
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp
-global_route -end_incremental
 
 # the layout must be untouched
 set changed 0
@@ -71,6 +71,15 @@ foreach net [$block getNets] {
 }
 if {$changed > 0 || [llength [$block getInsts]] != [dict size $before]} {
   error "route repair: $changed cells or nets changed, which would need routing"
+}
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr open
+  }
+}
+if {$open > 0} {
+  error "route repair: $open nets lost their wires"
 }
 
 puts "route repair: after"
