@@ -24,8 +24,10 @@ report_tns -digits 1
 
 # cells and connections before the repair
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  dict set masters [$inst getName] [$master getName]
   dict set before [$inst getName] [list [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
 }
 proc net_pins {net} {
@@ -45,8 +47,7 @@ foreach net [$block getNets] {
 # that also sized and buffered (35 buffers, 15 resized) stopped in the reroute with DRT-1231,
 # a pin beside a moved cell left without an access point
 # the incremental global route is opened because a cell swap notifies it, and crashes if it
-# was never started. It is never closed, since closing it routed the swapped cells' nets again
-# and took their detailed wires (74 nets left open)
+# was never started
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp
@@ -72,18 +73,20 @@ foreach net [$block getNets] {
 if {$changed > 0 || [llength [$block getInsts]] != [dict size $before]} {
   error "route repair: $changed cells or nets changed, which would need routing"
 }
-set open 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr open
+
+# the swaps are written out and applied to the routed database in a session of their own,
+# because here the router's callbacks took the wires of the swapped cells' nets (74 nets open)
+set swaps [open $build_dir/5_4_swaps.txt w]
+set swapped 0
+foreach inst [$block getInsts] {
+  set was [dict get $masters [$inst getName]]
+  if {$was ne [[$inst getMaster] getName]} {
+    puts $swaps "[$inst getName] [[$inst getMaster] getName]"
+    incr swapped
   }
 }
-if {$open > 0} {
-  error "route repair: $open nets lost their wires"
-}
-
-puts "route repair: after"
+close $swaps
+puts "route repair: $swapped threshold swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-write_db $build_dir/5_4_repair.odb

@@ -1,0 +1,38 @@
+# threshold swaps of the route repair, applied to the routed database. The session reads no
+# libraries and sets no routing layers, so no router callback touches the wires
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/5_3_eco.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set swaps [open $build_dir/5_4_swaps.txt]
+set count 0
+while {[gets $swaps line] >= 0} {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "route swap: '$line' names no instance or cell"
+  }
+  set old [$inst getMaster]
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    error "route swap: $name would change its outline from [$old getName] to $master_name"
+  }
+  if {![$inst swapMaster $master]} {
+    error "route swap: $name could not take $master_name"
+  }
+  incr count
+}
+close $swaps
+
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr open
+  }
+}
+if {$open > 0} {
+  error "route swap: $open nets lost their wires"
+}
+puts "route swap: $count cells swapped, every net keeps its wires"
+write_db $build_dir/5_4_repair.odb
