@@ -24,8 +24,10 @@ report_tns -digits 1
 
 # cells and connections before the repair
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  dict set masters [$inst getName] [$master getName]
   dict set before [$inst getName] [list [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
 }
 proc net_pins {net} {
@@ -49,7 +51,6 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp
-global_route -end_incremental
 
 # the layout must be untouched
 set changed 0
@@ -73,8 +74,19 @@ if {$changed > 0 || [llength [$block getInsts]] != [dict size $before]} {
   error "route repair: $changed cells or nets changed, which would need routing"
 }
 
-puts "route repair: after"
+# the swaps are written out and applied to the routed database in a session of their own,
+# because here the router's callbacks took the wires of the swapped cells' nets (74 nets open)
+set swaps [open $build_dir/5_4_swaps.txt w]
+set swapped 0
+foreach inst [$block getInsts] {
+  set was [dict get $masters [$inst getName]]
+  if {$was ne [[$inst getMaster] getName]} {
+    puts $swaps "[$inst getName] [[$inst getMaster] getName]"
+    incr swapped
+  }
+}
+close $swaps
+puts "route repair: $swapped threshold swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-write_db $build_dir/5_4_repair.odb
