@@ -1173,9 +1173,12 @@ partition's global-route repair keeps 20 ps of setup margin and 20% of slew and 
 margin, because on the first routed partition the long nets of fanout buffers gained up to 90 ps
 of wire delay once extracted. The routed partition is then extracted in a session of its own
 (extraction drops the router's patches from the database it works on), and setup is repaired on
-those parasitics by threshold swaps alone (stage ``5_4_repair``). The three threshold flavours of
-a cell share one layout, so no wire changes, and the stage fails if any cell changes its outline
-or any net its pins. A repair that also sized and buffered stopped in its reroute with DRT-1231,
+those parasitics by threshold swaps alone. The three threshold flavours of a cell share one
+layout, so no wire changes, and the repair fails if any cell changes its outline or any net its
+pins. The swaps are written to a list and applied to the routed database in a session of its own
+(stage ``5_4_repair``), which reads no libraries, since in the repair's session the router's
+callbacks took the wires of the swapped cells' nets. That session fails if any net is left
+without wires. A repair that also sized and buffered stopped in its reroute with DRT-1231,
 a pin beside a moved cell left without an access point.
 
 The partition's abstract covers the whole die on each layer that it occupies (M1 to M6), so the

@@ -166,9 +166,9 @@ foreach stack $stack_order {
   }
   set low [$first getBBox]
   set high [$second getBBox]
-  if {[$low xMin] != [$high xMin] || [$low yMax] != [$high yMin]} {
+  if {[$low xMin] != [$high xMin] || [$high yMin] - [$low yMax] != round($macro_gap * $dbu)} {
     set stack_ok 0
-    lappend stack_detail "$stack is not a two-high stack, low half under high half"
+    lappend stack_detail "$stack is not a two-high stack, low half $macro_gap um under high half"
   }
   if {[$core yMax] - [$high yMax] > [expr {round(0.27 * $dbu)}]} {
     set stack_ok 0
