@@ -23,3 +23,8 @@ part_route_2 final,mfsr_part,detailed route (4 passes) and extraction,,,,-72.1,-
 top_route_2 placement,mfsr_top,detailed placement,,16063,91.95,3.5,0.0,39.6,,,306878,top_route_2.rst
 top_route_2 global route,mfsr_top,global route and repair,,,,-31.9,-50.3,8.0,0,,306878,top_route_2.rst
 top_route_2 final,mfsr_top,detailed route (4 passes) and extraction,,,,-27.1,-44.5,-4.9,0,18,306878,top_route_2.rst
+part_route_3 placement,mfsr_part,detailed placement,64914,64805,57.98,-1.1,-1.8,13.0,,,34333,part_route_3.rst
+part_route_3 clock tree,mfsr_part,clock tree (slow and fast),,,,0.1,0.0,7.5,,,34333,part_route_3.rst
+part_route_3 global route,mfsr_part,global route and two repairs with margins,,,,-9.7,-9.7,9.9,0,,34333,part_route_3.rst
+part_route_3 route,mfsr_part,detailed route (10 passes) and extraction,,,,-65.9,-1138.1,3.9,0,0,34333,part_route_3.rst
+part_route_3 final,mfsr_part,threshold swaps on the extracted route and extraction,,,,6.0,0.0,3.9,0,0,34333,part_route_3.rst

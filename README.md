@@ -11,7 +11,7 @@ register file and frame sequencing. Each partition keeps its window buffers in f
 
 ![mfsr_part after detailed route](doc/images/mfsr_part.png)
 
-The partition after detailed route (run `part_route_2`, commit dbf28de), with its signal wires
+The partition after detailed route (run `part_route_3`, commit 47fa2b8), with its signal wires
 and without the power grid and fill: seven two-high SRAM stacks along the far edge, their
 capture registers in the channels, every pin on the spine edge at the bottom.
 
@@ -19,26 +19,26 @@ capture registers in the channels, every pin on the spine edge at the bottom.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per block, sustained workload | at most 180 | 156.5 | bench `test=workload` in the whole sign-off run (`runs/signoff_1.rst`) |
+| cycles per block, sustained workload | at most 180 | 156.9 (156.5 with the RTL of the freeze) | `signoff run --only design,bench,coverage,mutants` at commit 0bb8614 (`runs/signoff_2.rst`) |
 | window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency`, commit acd4ae3 |
-| partition utilization (cells, taps, macros over core) | 56% | 55.98% from the scan netlist | `make utilization`, commit acd4ae3 |
+| partition utilization (cells, taps, macros over core) | 56% | 55.99% from the scan netlist, 59.67% as routed | `make utilization` on `part_route_3` |
 | partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | run `part_place_4`, held in `part_route_2` |
 | top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um (301,482.0 um2), spine 27.0 um | `top_route_2` |
 | channels between partitions | at most 10 um | 2.322 um | `make channel-widths` on the top's final database (`top_route_2`) |
-| partition setup and hold, slow and fast corners | no negative slack | setup -72.1 ps (122 of 18,508 endpoints, TNS -3.18 ns), hold met | `signoff run`, `part_route_2` |
-| SLVT share | at most 25% of cells | 3.84% partition, 6.24% top, 3.91% for the block | `make slvt-share` on both final netlists |
+| partition setup and hold, slow and fast corners | no negative slack | setup +6.0 ps, hold +3.9 ps, met in both modes at every corner | `signoff run`, `part_route_3` (`runs/signoff_2.rst`) |
+| SLVT share | at most 25% of cells | 4.02% partition, 6.24% top, 4.09% for the block | `make slvt-share` on the final netlists of `part_route_3` and `top_route_2` |
 | partition cells | about 26,000 planned | 64,914 at `CANDIDATES` = 4 | `part_sizing_1`, commit 9d5e609 |
 | top cells of its own | about 12,000 planned | 14,467 synthesized, 16,063 placed with scan | `top_route_2` |
 | top setup and hold, slow and fast corners | no negative slack | setup met; hold -4.3 ps at the fast corner in `func` (4 endpoints) and -114.1 ps from `scan_in[32]` in `shift` | `signoff run`, `top_route_2` |
 | flat timing across both levels | no negative slack | setup -72.1 ps (partition paths), hold -16.8 ps (`func`, fast) and -153.3 ps (`shift`, slow); hold into the partitions at least +97.7 ps | `make flat-timing` on both final netlists |
-| power, sustained workload | | partition 106.8 mW (each copy); the top's figure was not reported when this was landed | `signoff run` |
-| sign-off verdict | SIGNOFF PASS | partition open (rtl, routing, drc, lvs, slack, clocks, electrical; gate-level runs pass with the bench's fix); top open (slack, electrical, macros, routing, lvs, gatesim, ir so far; mutants pass; its whole run was still in its DRC windows when this was landed) | `runs/signoff_1.rst` |
+| power, sustained workload | | partition 106.3 mW (each copy); the top's figure was not reported in its last run | `signoff run`, `part_route_3` |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL: ir fails, rtl and electrical open, and five pending rows under which nothing fails any more were removed after the run; top open as in `runs/signoff_1.rst` | `runs/signoff_2.rst`, `runs/signoff_1.rst` |
 | coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | whole sign-off runs (`runs/signoff_1.rst`) |
-| mutants caught, top | 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 | `runs/mutants_2.rst` |
-| mutants caught, partition | 26 of 30 and 14 of 20 in control logic | 27 of 30, 20 of 20 (24 of 30 by the top's bench alone) | `runs/mutants_1.rst` |
-| scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8, top 37 of 37 chains (73,304 flops) | `make scan-shift-part scan-shift-top` on the final netlists |
+| mutants caught, top | 26 of 30 and 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only ...,mutants` at commit 0bb8614 (`runs/signoff_2.rst`) |
+| mutants caught, partition | 26 of 30 and 14 of 20 in control logic | 27 of 30, 20 of 20 by its own bench | `signoff run --only ...,mutants` at commit 0bb8614 (`runs/signoff_2.rst`) |
+| scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8 (`part_route_3`), top 37 of 37 chains (73,304 flops, `top_route_2`) | `make scan-shift-part scan-shift-top` on the final netlists |
 | no unknown control output after reset | four-state simulation | pass | `make four-state` |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.78% VDD, 0.75% VSS; top 0.91% VSS, VDD not analysed (a bump point off the VDD mesh) | `signoff run`, `part_route_2`, `top_route_2` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.98% VDD, 1.02% VSS (`part_route_3`); top 0.91% VSS, VDD not analysed (`top_route_2`) | `signoff run` |
 
 `CANDIDATES` is 4, the setting nearest the planned 26,000 cells. The partition is about 2.5
 times the plan's estimate. The specification (section Size) gives the count per module and its
@@ -46,48 +46,46 @@ causes. Nothing is padded and no function is cut.
 
 ## Status
 
-The RTL is frozen at commit 9d5e609 (specification, section RTL freeze), and the partition
-outline is held in the flow's settings.
+The RTL was frozen at commit 9d5e609 (specification, section RTL freeze). Four changes came
+after it, each from a failing directed test or a review case, and the specification lists them:
+one frame begin for all partitions, a single frame-start beat after a core reset, an APB access
+held across a core reset, and assertions on window reads. The partition outline is held in the
+flow's settings.
 
-Both levels now reach GDS, and `signoff run` was run whole on both (`runs/part_route_2.rst`,
-`runs/top_route_2.rst`, figures in `runs/signoff.csv`). Neither is signed off: every miss stands
-in `signoff/pending` with its figure. The partition's detailed route was bounded to four passes
-and left 659 violations. A route ECO on the routed database took them to 7 in nine passes, but
-those 7 are M4 spacing between each stack's upper macro pin and the lower macro's edge, which
-only a gap between the two macros can clear, so that run was stopped and the final database
-comes from the four-pass route. The top's route left 18 violations.
+The layouts in `build/` were made from the RTL of the freeze. The partition was laid out again in
+`part_route_3` (commit 47fa2b8) and run whole through `signoff` (`runs/signoff_2.rst`). Its
+detailed route ended clean, and setup on the extracted route was repaired by threshold swaps.
+The top was not laid out again: its flow gained the fixes below, but its run was stopped in
+global route, so its sign-off figures are still those of `top_route_2` on the old abstract.
+Neither level is signed off, and every miss stands in `signoff/pending` with its figure.
 
 Known misses and weak points:
 
-* Partition setup -72.1 ps on extracted parasitics (122 endpoints, mostly in `win_writer`),
-  against -16.4 ps on the global route's estimate, and 345 pins over the 320 ps slew limit at
-  the slow corner. Both need a repair on the routed database.
-* Partition clocks: 22 of 321 port registers more than 50 ps from the mean (83 ps worst), and
-  13 clock pins over the 60 ps slew limit at the typical corner.
-* Partition layout: 659 router violations and 62 shorts in LVS, from the bounded route.
-* Top: hold misses on four spine registers in `func` (-4.3 ps) and on the first flops of the
-  top's `clk` chains in `shift` (-114.1 ps), slews up to 489 ps on long spine nets after
-  extraction, 18 router violations, and 20 shorts of the spine's M2 rails with the partitions'
-  obstructions at their spine edges.
-* The top was laid out on the partition's interim abstract, which leaves the partition's
-  margins free, while the routed partition uses them. The top must be routed again on the final
-  abstract (or the partition kept inside its core), and LVS shows 3 shorts there.
-* Flat timing (`make flat-timing`): setup -72.1 ps (the partition's own paths), hold -16.8 ps
-  at the fast corner in `func` and up to -153.3 ps on three scan inputs of the top's chains in
-  `shift`. Hold into the partitions has at least +97.7 ps.
-* Gate-level runs of the bench stopped at the first clock edge at both levels, because the
-  bench held `rst_n` low from time 0 and the gate models of `reset_sync` act on the reset's
-  falling edge. The bench now gives the resets an edge. The partition's 14 gate-level runs
-  then pass (`signoff run ... --only gatesim`). The top's still stop at the first edge, because
-  the partitions take the core reset through the top's register stages, which start at random
-  values, so their assertions see unreset state; the bench must hold assertions off until the
-  reset has reached the partitions.
-* The partition's netlist is proved equal to its synthesized netlist, but 1,369 of its 8,401
-  registers are not proved against the RTL, where 616 registers (such as
-  `u_search_ctrl.pair_key`, constant at `CANDIDATES` = 4) have no partner.
-* The top bench's seven runs take 52 s against the 40 s guideline.
-* Three of the top's mutants and three of the partition's survive, with their reasons in
-  `runs/mutants_2.rst` and `runs/mutants_1.rst`.
+* Partition (`part_route_3`, whole sign-off run): static IR drop 0.98% on VDD and 1.02% on VSS
+  against its 0.8% share, worst at a clock buffer in the channel between two stacks (0.78% and
+  0.75% before the stacks' halves were set apart). Slack, clocks, routing, DRC, LVS, parasitics
+  and the gate-level runs now pass. The final report lists 11 pins over the 320 ps slew limit at
+  the slow corner (worst 419 ps on one net), which the swap-only repair does not touch.
+  The rtl check stays open: 1,363 of 8,400 registers are not proved against the RTL, where
+  621 registers (such as `u_search_ctrl.pair_key`, constant at `CANDIDATES` = 4) have no
+  partner, while the netlist is proved equal to its synthesized netlist.
+* Top (from `top_route_2`): hold -4.3 ps on four spine registers in `func` and -114.1 ps from
+  `scan_in[32]` in `shift`, slews up to 489 ps on long spine nets, 18 router violations, 20
+  shorts of the spine's M2 rails with the partitions' obstructions, LVS 3 shorts, and VDD drop
+  not analysed. The flow now keeps the spine's rails off the partitions, puts every bump point
+  on a strap of its own net, times the scan inputs with `scan_en` and `test_mode` free, repairs
+  hold to 30 ps (10 ps on port and scan paths) and slews to 40% under the limit. A trial run to
+  global route on the earlier partition views met hold in both modes with these settings, but
+  none of it has been routed. The APB inputs on the south edge all pass through the channel
+  between two lower partitions, where no cell can stand, and read up to 336 ps of slew at global
+  route.
+* The top must be laid out on the present abstract. That abstract now covers the whole die, so
+  the one written before detailed routing equals the routed one.
+* Flat timing (`make flat-timing`) was last run on `part_route_2` and `top_route_2`.
+* The mutant `u_part_cfg.frame_begin` inverted survives the sign-off bench (the top's mutant run
+  at commit 0bb8614). The directed tests `cfg_seam` and `bands_seam` are aimed at that logic but
+  are not part of the sign-off bench, and it was not run against them.
+* The top bench's seven runs take 57 s against the 40 s guideline.
 
 ## Running
 
