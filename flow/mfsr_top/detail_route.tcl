@@ -6,12 +6,14 @@ design_settings
 
 # detailed route
 # the routing layers come from design_settings. The violations are written after every
-# pass, and ROUTE_END_ITER bounds the passes
-set route_args {}
+# pass. Eight passes at most, the last numbered 7 (ROUTE_END_ITER sets another bound). In
+# top_route_6 the route reached one violation in pass 6 and kept it through pass 18, and it
+# writes no database before its last pass
+set end_iteration 7
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+  set end_iteration $::env(ROUTE_END_ITER)
 }
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$route_args
+  -drc_report_iter_step 1 -save_guide_updates -verbose 1 -droute_end_iter $end_iteration
 
 write_db $build_dir/5_2_route.odb

@@ -19,6 +19,14 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 set_routing_layers -clock M4-$max_routing_layer
 
+# The global router takes its top layer as blocked over a block whose layer below is obstructed,
+# so with M7 on top every south input climbed the 2.3 um channel between two lower partitions,
+# on M3 and M5, and broke the slew limit. M8 is given to it with no capacity, which frees M7 over
+# the partitions (M7 resources 592,829 before, 2,701,019 after) and leaves M8 without guides.
+# Detailed route keeps to M7, since design_settings sets the signal layers again.
+set_routing_layers -signal $min_routing_layer-M8
+set_global_routing_layer_adjustment M8 1.0
+
 pin_access
 
 # electrical repair ahead of the route
