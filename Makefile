@@ -165,11 +165,13 @@ $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb flow/mfsr_part/route_eco.tcl scripts/
 $(PART)/5_4_route.spef: $(PART)/5_3_eco.odb flow/mfsr_part/route_extract.tcl
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_4_extract.log flow/mfsr_part/route_extract.tcl
 
-$(PART)/5_4_swaps.txt: $(PART)/5_3_eco.odb $(PART)/5_4_route.spef flow/mfsr_part/route_repair.tcl
+$(PART)/5_4_swaps.txt: $(PART)/5_3_eco.odb $(PART)/5_4_route.spef flow/mfsr_part/route_repair.tcl \
+  scripts/vt_repair.tcl
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_4_repair.log flow/mfsr_part/route_repair.tcl
 
-$(PART)/5_4_repair.odb: $(PART)/5_3_eco.odb $(PART)/5_4_swaps.txt flow/mfsr_part/route_swap.tcl
-	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/5_4_swap.log flow/mfsr_part/route_swap.tcl
+$(PART)/5_4_repair.odb: $(PART)/5_3_eco.odb $(PART)/5_4_swaps.txt scripts/apply_vt_swaps.tcl
+	ROUTED_DB=$(PART)/5_3_eco.odb SWAPS_FILE=$(PART)/5_4_swaps.txt REPAIRED_DB=$@ \
+	  $(OPENROAD) -log $(PART)/5_4_swap.log scripts/apply_vt_swaps.tcl
 
 $(PART)/6_final.odb: $(PART)/5_4_repair.odb flow/mfsr_part/finish.tcl
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/6_final.log flow/mfsr_part/finish.tcl

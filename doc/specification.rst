@@ -1183,8 +1183,10 @@ Global route holds back 15% of every partition layer, and at the top 65% of M2, 
 had not cleared its overflow after 19 extra passes, and with 25% on every layer the capture
 windows kept about 170 overflows. Timing is repaired twice on the global route, because the hold
 buffers of the first round and their legalization open new misses. Detailed route writes its
-violations after every pass and runs until none is left. Any nets that it leaves in violation
-then lose their wires and are routed again on the routed database (stage ``5_3_eco``). The
+violations after every pass and stops after eight. From the ninth pass on, the router works on
+guide tiles nearly on one thread, and two such passes of 18 minutes each took the partition from
+81 violations to 79. The nets that it leaves in violation then lose their wires and are routed
+again on the routed database (stage ``5_3_eco``). The
 partition's global-route repair keeps 20 ps of setup margin, 30% of slew margin and 20% of
 capacitance margin, because on the first routed partition the long nets of fanout buffers gained
 up to 90 ps of wire delay once extracted, and with 20% of slew margin 13 pins still broke the
@@ -1193,13 +1195,18 @@ of the long read-data nets beside the macro pins, filled the stack channels' row
 detailed route did not converge there. The routed partition is then extracted in a session of its own
 (extraction drops the router's patches from the database it works on), and setup is repaired on
 those parasitics by threshold swaps alone, and the driver of every pin over the slew limit is
-swapped to the next faster threshold. The three threshold flavours of a cell share one
+swapped to the next faster threshold. For each hold miss at the fast corner, the first cell
+back from the endpoint with 20 ps of setup to spare is swapped to the next slower threshold,
+unless it was swapped for slew. The three threshold flavours of a cell share one
 layout, so no wire changes, and the repair fails if any cell changes its outline or any net its
 pins. The swaps are written to a list and applied to the routed database in a session of its own
 (stage ``5_4_repair``), which reads no libraries, since in the repair's session the router's
 callbacks took the wires of the swapped cells' nets. That session fails if any net is left
 without wires. A repair that also sized and buffered stopped in its reroute with DRT-1231,
 a pin beside a moved cell left without an access point.
+
+The top's routed database gets the same repair (stage ``5_3_repair``), timed on the
+partition's final views.
 
 The partition's abstract covers the whole die on each layer that it occupies (M1 to M6), so the
 abstract written ahead of detailed routing equals the routed one and the top can be laid out on

@@ -47,8 +47,21 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/mfsr_top/global_route.tcl $(TOP_SDC)
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/mfsr_top/detail_route.tcl
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/5_2_route.log flow/mfsr_top/detail_route.tcl
 
+# hold, setup and slews repaired on the extracted route by threshold swaps, which need no
+# new wires
+$(TOP)/5_3_route.spef: $(TOP)/5_2_route.odb flow/mfsr_top/route_extract.tcl
+	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/5_3_extract.log flow/mfsr_top/route_extract.tcl
+
+$(TOP)/5_3_swaps.txt: $(TOP)/5_2_route.odb $(TOP)/5_3_route.spef $(PART_VIEW_FILES) \
+  flow/mfsr_top/route_repair.tcl scripts/vt_repair.tcl $(TOP_SDC)
+	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/5_3_repair.log flow/mfsr_top/route_repair.tcl
+
+$(TOP)/5_3_repair.odb: $(TOP)/5_2_route.odb $(TOP)/5_3_swaps.txt scripts/apply_vt_swaps.tcl
+	ROUTED_DB=$(TOP)/5_2_route.odb SWAPS_FILE=$(TOP)/5_3_swaps.txt REPAIRED_DB=$@ \
+	  $(OPENROAD) -log $(TOP)/5_3_swap.log scripts/apply_vt_swaps.tcl
+
 # fill, database, DEF, netlist and parasitics
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/mfsr_top/finish.tcl $(TOP_SDC)
+$(TOP)/6_final.odb: $(TOP)/5_3_repair.odb flow/mfsr_top/finish.tcl $(TOP_SDC)
 	BUILD_DIR=$(TOP) PART_VIEWS=$(PART_VIEWS) $(OPENROAD) -log $(TOP)/6_final.log flow/mfsr_top/finish.tcl
 
 # GDS

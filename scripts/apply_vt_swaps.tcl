@@ -1,11 +1,10 @@
 # threshold swaps of the route repair, applied to the routed database. The session reads no
 # libraries and sets no routing layers, so no router callback touches the wires
-set build_dir $::env(BUILD_DIR)
-read_db $build_dir/5_3_eco.odb
+read_db $::env(ROUTED_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set swaps [open $build_dir/5_4_swaps.txt]
+set swaps [open $::env(SWAPS_FILE)]
 set count 0
 while {[gets $swaps line] >= 0} {
   # split on blanks, since a list would drop the backslashes of escaped instance names
@@ -36,4 +35,4 @@ if {$open > 0} {
   error "route swap: $open nets lost their wires"
 }
 puts "route swap: $count cells swapped, every net keeps its wires"
-write_db $build_dir/5_4_repair.odb
+write_db $::env(REPAIRED_DB)

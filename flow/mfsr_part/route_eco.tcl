@@ -4,8 +4,18 @@ read_db $build_dir/5_2_route.odb
 design_settings
 
 # last violations
-# the nets that the router left in violation lose their wires and are routed again
+# the nets that the router left in violation lose their wires and are routed again.
+# SKIP_ROUTE_ECO=1 passes the route on with its violations, because the reroute's passes
+# still cover the whole partition (more than 40 minutes in part_route_6)
 source scripts/route_eco_nets.tcl
+if {[info exists ::env(SKIP_ROUTE_ECO)] && $::env(SKIP_ROUTE_ECO) eq "1"} {
+  set report [open $build_dir/5_2_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "route eco: skipped, $violations violations left"
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
 set unrouted [unroute_violation_nets $build_dir/5_2_route_drc.rpt]
 set end_iteration 7
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
