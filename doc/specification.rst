@@ -1185,8 +1185,10 @@ windows kept about 170 overflows. Timing is repaired twice on the global route, 
 buffers of the first round and their legalization open new misses. Detailed route writes its
 violations after every pass and stops after eight. From the ninth pass on, the router works on
 guide tiles nearly on one thread, and two such passes of 18 minutes each took the partition from
-81 violations to 79. The nets that it leaves in violation then lose their wires and are routed
-again on the routed database (stage ``5_3_eco``). The
+81 violations to 79. Stage ``5_3_eco`` passes the route on with the violations that it leaves.
+Run with ``ROUTE_ECO=1``, it removes the wires of those nets and routes them again on the routed
+database; in ``part_route_6`` the first pass of that reroute covered the whole partition and took
+39 violations to 651, so it is not run by default. The
 partition's global-route repair keeps 20 ps of setup margin, 30% of slew margin and 20% of
 capacitance margin, because on the first routed partition the long nets of fanout buffers gained
 up to 90 ps of wire delay once extracted, and with 20% of slew margin 13 pins still broke the

@@ -4,15 +4,15 @@ read_db $build_dir/5_2_route.odb
 design_settings
 
 # last violations
-# the nets that the router left in violation lose their wires and are routed again.
-# SKIP_ROUTE_ECO=1 passes the route on with its violations, because the reroute's passes
-# still cover the whole partition (more than 40 minutes in part_route_6)
+# with ROUTE_ECO=1 the nets that the router left in violation lose their wires and are routed
+# again. By default the route is passed on with its violations: in part_route_6 the reroute's
+# first pass covered the whole partition and took its 39 violations to 651
 source scripts/route_eco_nets.tcl
-if {[info exists ::env(SKIP_ROUTE_ECO)] && $::env(SKIP_ROUTE_ECO) eq "1"} {
+if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
   set report [open $build_dir/5_2_route_drc.rpt]
   set violations [regexp -all -line {^violation type:} [read $report]]
   close $report
-  puts "route eco: skipped, $violations violations left"
+  puts "route eco: not run (ROUTE_ECO=1 runs it), $violations violations left"
   write_db $build_dir/5_3_eco.odb
   exit
 }
