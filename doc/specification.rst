@@ -1098,10 +1098,14 @@ with scan, repair and the tree) would need only 3.3 um over the 915 um of the sp
 
 The column pitch of 229.392 um is a multiple of 0.432 um (an M5 track and a placement site), so
 every partition pin lands on an M5 track of the top, and the channel between neighbours is
-2.322 um. The scan ports of the partition chains and of the top's ``clk`` chains sit on the west
-and east edges inside the spine rather than on the south edge, because from there a scan wire
-would cross the lower row on M7 unbuffered, while the 500 ps outside the port and the
-partition's 470 ps inside its ``scan_in`` already fill the period. ``rst_n`` sits in the middle of
+2.322 um. The scan inputs of the partition chains and the scan ports of the top's ``clk`` chains
+sit on the west and east edges inside the spine rather than on the south edge, because from
+there a scan input would cross the lower row on M7 unbuffered. So do the scan outputs of the
+outer columns. The scan outputs of the two middle columns leave by the south edge, straight
+below the scan pins of their lower partition, a crossing of about 150 um on M7 driven by a buffer
+in the spine: along the spine their wires ran 320 to 380 um to the west or east edge, and
+``scan_out[8]`` missed setup by 107.6 ps at global route (run ``top_route_8``), 301 ps of its
+path in the spine's buffers after 613 ps from the partition's clock pin. ``rst_n`` sits in the middle of
 the south edge with the APB. The core ``reset_sync`` is placed near it, and the port gates of
 ``in_ready`` and ``out_*`` come from a ``reset_sync`` at their own edge, because a gate from the
 middle of the spine crossed 488 um to ``in_ready`` and missed its port budget (run

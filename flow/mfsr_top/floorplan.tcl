@@ -101,11 +101,46 @@ foreach pattern $east_pins {
   }
 }
 
-# scan ports of the clk chains, on the spine edge nearest their column
+# scan ports of the clk chains, on the spine edge nearest their column, except the scan outputs
+# of the partition chains of the middle columns. Those leave by the south edge straight below
+# the scan pins of their lower partition, a crossing of about 150 um on M7, because along the
+# spine to the west or east edge they crossed 320 to 380 um and scan_out[8] missed setup by
+# 107.6 ps at global route (top_route_8), 301 ps of it in the spine's buffers
+set south_scan {}
 foreach column {0 1 2 3} chain $core_chains {
   set names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  set outputs {}
   for {set bit [expr {8 * $column}]} {$bit < 8 * $column + 8} {incr bit} {
-    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    lappend names "scan_in\[$bit\]"
+    lappend outputs "scan_out\[$bit\]"
+  }
+  if {$column == 1 || $column == 2} {
+    # the span of the lower partition's scan output pins, widened by 8 um on each side
+    set inst [$block findInst [lindex $lower_row $column]]
+    set x0 ""
+    set x1 ""
+    foreach iterm [$inst getITerms] {
+      if {![string match "scan_out*" [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {$x0 eq "" || [$box xMin] < $x0} {
+        set x0 [$box xMin]
+      }
+      if {$x1 eq "" || [$box xMax] > $x1} {
+        set x1 [$box xMax]
+      }
+    }
+    if {$x0 eq ""} {
+      error "[$inst getName] has no scan_out pin"
+    }
+    set x0 [expr {double($x0) / $dbu - 8.0}]
+    set x1 [expr {double($x1) / $dbu + 8.0}]
+    set_io_pin_constraint -region bottom:$x0-$x1 -pin_names [lsort -dictionary $outputs]
+    lappend south_scan {*}$outputs
+    puts [format "scan outputs of column %d on the south edge in %.1f to %.1f um" $column $x0 $x1]
+  } else {
+    lappend names {*}$outputs
   }
   if {$column < 2} {
     lappend west_names {*}$names
@@ -129,7 +164,7 @@ set_io_pin_constraint -region bottom:$apb_x0-$apb_x1 -pin_names [lsort -dictiona
 set spine_middle [expr {round(($spine_bottom + $spine_top) / 2 / 0.064) * 0.064 + 0.016}]
 place_pin -pin_name clk -layer M6 -location [list 0 $spine_middle] -pin_size {0.192 0.032} -force_to_die_boundary
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layer -min_distance 4 -min_distance_in_tracks
-puts [format "pins: %d west, %d east, %d south in %.1f to %.1f um" [llength $west_names] [llength $east_names] [llength $apb_names] $apb_x0 $apb_x1]
+puts [format "pins: %d west, %d east, %d south in %.1f to %.1f um, %d scan outputs south" [llength $west_names] [llength $east_names] [llength $apb_names] $apb_x0 $apb_x1 [llength $south_scan]]
 
 # taps
 # rows end at the die's margin and at no partition, so no halo is needed
