@@ -35,15 +35,19 @@ set tap_distance 25
 # south edge and cross the lower row on M7. rst_n joins them in the middle, nearest to the
 # core reset_sync and the partitions' reset stages. test_mode, scan_en and the pclk chain
 # are there too, nearest to every partition.
-# The scan ports of columns 0 and 1 and of the western clk chains are on the west edge, the
-# rest on the east edge, all inside the spine. From the south edge a scan wire would cross
-# the lower row on M7 with no cell to buffer it, driven by the port's driver alone, and
-# the top's 500 ps outside the port and the partition's 470 ps inside its scan_in already
-# fill the period. In the spine the wire is buffered all the way.
+# The scan inputs and the scan ports of the clk chains are on the west edge for columns 0
+# and 1 and on the east edge for the rest, inside the spine, where the wire is buffered all
+# the way. From the south edge a scan input would cross the lower row on M7 driven by the
+# port's driver alone. The scan outputs of the middle columns are the exception (see the
+# floorplan).
+# The south pins keep 17 um clear of the channel between u_part5 and u_part6 (x = 458.6
+# to 460.9 um). With the span at 0.44 to 0.52 of the die's width, eight inputs within 12 um
+# east of the channel climbed it on lower layers and broke the slew limit at global route
+# (worst 351.7 ps, top_route_9), while inputs over a partition went straight up on M7.
 set west_pins {in_valid in_ready in_data* in_tag*}
 set east_pins {out_valid out_ready out_data* out_last out_tag*}
 set apb_pins {pclk presetn rst_n test_mode scan_en apb_*}
-set apb_span {0.44 0.52}
+set apb_span {0.42 0.48}
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layer M7
 
