@@ -25,25 +25,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# A tie net that kept a port's name after the stitch moved its port to a chain would make
-# write_verilog declare that name twice, so such a net is renamed
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [string map {\\ {}} [$net getName]]
-  if {[llength [$net getBTerms]] == 0 && [$block findBTerm $name] ne "NULL"} {
-    regsub -all {[][]} $name _ plain
-    puts "renaming net $name, which has no port of its name"
-    $net rename tie_[string trimright $plain _]
-  }
-}
-
-# the trunk's delay buffers drive nets of their own names, which a netlist cannot declare,
-# so such a net takes a suffix
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_out
-  }
-}
+rename_clashing_nets
 
 # physical-only cells stay out of the netlist
 set physical_only {}

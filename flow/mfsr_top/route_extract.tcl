@@ -3,6 +3,7 @@ source flow/common.tcl
 read_liberty -corner slow $part_views/${part_master}_slow.lib
 read_db $build_dir/5_2_route.odb
 design_settings
+rename_clashing_nets
 
 # parasitics of the route, in a session of their own: extraction drops the router's patches
 # from the database in memory

@@ -6,6 +6,7 @@ foreach corner $corners {
 }
 read_db $build_dir/5_2_route.odb
 design_settings
+rename_clashing_nets
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

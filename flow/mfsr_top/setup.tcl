@@ -103,3 +103,30 @@ proc repair_hold {} {
 # at least four chains of clk registers (scan_in[35:32]) and one of pclk registers (scan_in[36])
 set core_chains {32 33 34 35}
 set apb_chain 36
+
+# nets whose names clash with a port or an instance, renamed in every session that extracts,
+# reads or writes the routed top. A tie net that kept a port's name after the stitch moved its
+# port to a chain would make write_verilog declare that name twice. The trunk's delay buffers
+# drive nets of their own names, which a netlist cannot declare and which the SPEF reader
+# annotates to the instance: in top_route_10 the repair session left the trunk's nets without
+# parasitics (over 1,000 STA-1652 warnings), read the fast corner's hold as +5.2 ps, and
+# sign-off read -17.3 ps on a scan link that crosses two trunk branches.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if {[llength [$net getBTerms]] == 0 && [$block findBTerm $name] ne "NULL"} {
+      regsub -all {[][]} $name _ plain
+      puts "renaming net $name, which has no port of its name"
+      $net rename tie_[string trimright $plain _]
+    }
+  }
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_out
+      incr renamed
+    }
+  }
+  puts "renamed $renamed nets named after an instance"
+}
