@@ -1,5 +1,5 @@
-mfsr_part rebuilt from a clean build area, commit 30a57b8 flow
-==============================================================
+mfsr_part rebuilt from a clean build area, commit cbeb831
+=========================================================
 
 The build area was empty, so the partition was synthesized and laid out again from the
 committed files on 11 threads, with the flow of ``part_route_6`` except that the route ECO

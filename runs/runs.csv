@@ -45,3 +45,15 @@ top_route_4 final,mfsr_top,detailed route (7 passes) and extraction,,,,0.2,0.0,-
 top_route_5 placement,mfsr_top,detailed placement,,17790,92.04,-18.6,-44.9,21.2,,,306878,top_route_5.rst
 top_route_5 global route,mfsr_top,global route and repair,,,,-18.9,-18.9,4.0,0,,306878,top_route_5.rst
 part_route_5 detailed route (third),mfsr_part,detailed route (9 passes),,,,,,,,79,34333,part_route_5.rst
+part_route_6 global route,mfsr_part,global route and repair,,,,8.6,0.0,-2.7,0,,34333,part_route_6.rst
+part_route_6 final,mfsr_part,detailed route (8 passes) and extraction,,,,6.1,0.0,3.6,0,39,34333,part_route_6.rst
+top_route_6 global route,mfsr_top,global route and repair,,17792,92.05,-29.6,-33.5,10.0,0,,306878,top_route_6.rst
+top_route_7 global route,mfsr_top,global route and repair,,,,-51.6,-102.8,10.0,0,,306878,top_route_7.rst
+part_route_7 placement,mfsr_part,detailed placement,64874,65664,58.39,1.3,0.0,12.9,,,34333,part_route_7.rst
+part_route_7 global route,mfsr_part,global route and repair,,,,-7.1,-19.8,2.8,0,,34333,part_route_7.rst
+part_route_7 final,mfsr_part,detailed route (8 passes) and extraction,,,,0.2,0.0,1.7,0,74,34333,part_route_7.rst
+top_route_8 global route,mfsr_top,global route and repair,,17773,92.04,-107.6,-242.6,10.0,0,,306878,top_route_8.rst
+top_route_9 global route,mfsr_top,global route and repair,,17731,92.04,21.9,0.0,10.0,0,,306878,top_route_9.rst
+top_route_10 global route,mfsr_top,global route and repair,,17774,92.04,26.7,0.0,10.0,0,,306878,top_route_10.rst
+top_route_10 final,mfsr_top,detailed route (7 passes) and extraction,,20295,,8.5,0.0,-17.3,0,0,306878,top_route_10.rst
+top_route_11 final,mfsr_top,route repair and extraction again,,20295,,8.5,0.0,-7.7,0,0,306878,top_route_11.rst

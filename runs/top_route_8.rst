@@ -1,5 +1,5 @@
-mfsr_top rebuilt from a clean build area to global route, commit 30a57b8 flow
-==============================================================================
+mfsr_top rebuilt from a clean build area to global route, commit cbeb831
+=========================================================================
 
 The build area was empty, so the top was synthesized and laid out again from the committed
 files on 4 threads, on the interim views of the partition rebuilt in the same session (written
