@@ -1,14 +1,28 @@
 name,figure,value
-mfsr_part,bench_cycles_per_block,156.5
-mfsr_part,cell_area_um2,9496.57
+mfsr_part,bench_cycles_per_block,156.9
+mfsr_part,cell_area_um2,9747.05
 mfsr_part,core_area_um2,32717.5
 mfsr_part,die_area_um2,34333
 mfsr_part,excepted_endpoints,0
 mfsr_part,exceptions,4
-mfsr_part,hold_slack_ns,0.003894
+mfsr_part,hold_slack_ns,0.001651
 mfsr_part,period_ns,1
-mfsr_part,power_mw,106.268
-mfsr_part,setup_slack_ns,0.005963
-mfsr_part,synth_cells,64869
-mfsr_part,timed_endpoints,37318
-mfsr_part,wire_length_um,684417
+mfsr_part,power_mw,106.972
+mfsr_part,setup_slack_ns,0.000242
+mfsr_part,synth_cells,64874
+mfsr_part,timed_endpoints,37306
+mfsr_part,wire_length_um,685428
+mfsr_top,bench_cycles_per_block,156.9
+mfsr_top,cell_area_um2,3021.68
+mfsr_top,core_area_um2,301482
+mfsr_top,die_area_um2,306878
+mfsr_top,excepted_endpoints,2180
+mfsr_top,exceptions,18
+mfsr_top,hold_slack_ns,-0.017335
+mfsr_top,max_delays_ns,10
+mfsr_top,period_ns,1
+mfsr_top,power_mw,864.798
+mfsr_top,setup_slack_ns,0.028375
+mfsr_top,synth_cells,14778
+mfsr_top,timed_endpoints,16960
+mfsr_top,wire_length_um,405456

@@ -11,41 +11,44 @@ register file and frame sequencing. Each partition keeps its window buffers in f
 
 ![mfsr_part after detailed route](doc/images/mfsr_part.png)
 
-The partition after detailed route (run `part_route_3`, commit 47fa2b8), with its signal wires
+The partition after detailed route (run `part_route_7`, commit cbeb831), with its signal wires
 and without the power grid and fill: seven two-high SRAM stacks along the far edge, their
 capture registers in the channels, every pin on the spine edge at the bottom.
 
 ![mfsr_top after detailed route](doc/images/mfsr_top.png)
 
-The top after detailed route (run `top_route_4`, commit 41e3dec, on the interim views of
-`part_route_5`): the eight partitions as their abstracts, the spine between the rows with the
-stream ports on the west and east edges, and the APB and test inputs entering from the south
-through the channel between two lower partitions.
+The top after detailed route (run `top_route_10`, commit 9ea4c24): the eight partitions as
+their abstracts, the spine between the rows with the stream ports on the west and east edges,
+and, crossing the lower row on M7 from the south edge, the APB and test inputs and the scan
+outputs of the two middle columns.
 
 ## Targets and results
 
+Unless a row says otherwise, the figures come from the whole sign-off runs of `part_route_7`
+and `top_route_10` (`runs/signoff_3.rst`) and from the project's checks on those two layouts.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per block, sustained workload | at most 180 | 156.9 (156.5 with the RTL of the freeze) | `signoff run --only design,bench,coverage,mutants` at commit 0bb8614 (`runs/signoff_2.rst`) |
-| window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency`, commit acd4ae3 |
-| partition utilization (cells, taps, macros over core) | 56% | 55.99% from the scan netlist, 59.67% as routed | `make utilization` on `part_route_3` |
-| partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | run `part_place_4`, held in `part_route_2` |
-| top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um (301,482.0 um2), spine 27.0 um | `top_route_2` |
-| channels between partitions | at most 10 um | 2.322 um | `make channel-widths` on the top's final database (`top_route_2`) |
-| partition setup and hold, slow and fast corners | no negative slack | setup +6.0 ps, hold +3.9 ps, met in both modes at every corner | `signoff run`, `part_route_3` (`runs/signoff_2.rst`) |
-| SLVT share | at most 25% of cells | 4.02% partition, 6.24% top, 4.09% for the block | `make slvt-share` on the final netlists of `part_route_3` and `top_route_2` |
-| partition cells | about 26,000 planned | 64,914 at `CANDIDATES` = 4 | `part_sizing_1`, commit 9d5e609 |
-| top cells of its own | about 12,000 planned | 14,467 synthesized, 16,063 placed with scan | `top_route_2` |
-| top setup and hold, slow and fast corners | no negative slack | setup met; hold -4.3 ps at the fast corner in `func` (4 endpoints) and -114.1 ps from `scan_in[32]` in `shift` | `signoff run`, `top_route_2` |
-| flat timing across both levels | no negative slack | setup -72.1 ps (partition paths), hold -16.8 ps (`func`, fast) and -153.3 ps (`shift`, slow); hold into the partitions at least +97.7 ps | `make flat-timing` on both final netlists |
-| power, sustained workload | | partition 106.3 mW (each copy); the top's figure was not reported in its last run | `signoff run`, `part_route_3` |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL: ir fails, rtl and electrical open, and five pending rows under which nothing fails any more were removed after the run; top open as in `runs/signoff_1.rst` | `runs/signoff_2.rst`, `runs/signoff_1.rst` |
-| coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | whole sign-off runs (`runs/signoff_1.rst`) |
-| mutants caught, top | 26 of 30 and 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only ...,mutants` at commit 0bb8614 (`runs/signoff_2.rst`) |
-| mutants caught, partition | 26 of 30 and 14 of 20 in control logic | 27 of 30, 20 of 20 by its own bench | `signoff run --only ...,mutants` at commit 0bb8614 (`runs/signoff_2.rst`) |
-| scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8 (`part_route_3`), top 37 of 37 chains (73,304 flops, `top_route_2`) | `make scan-shift-part scan-shift-top` on the final netlists |
-| no unknown control output after reset | four-state simulation | pass | `make four-state` |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.98% VDD, 1.02% VSS (`part_route_3`); top 0.91% VSS, VDD not analysed (`top_route_2`) | `signoff run` |
+| cycles per block, sustained workload | at most 180 | 156.9 | `signoff run`, both levels (`runs/signoff_3.rst`) |
+| window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency` at commit cbeb831 |
+| partition utilization (cells, taps, macros over core) | 56% | 55.99% from the scan netlist, 60.44% as routed | `make utilization` on `part_route_7` |
+| partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | `make utilization` on `part_route_7` |
+| top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um (301,482.0 um2), spine 27.0 um | `make utilization`, `make channel-widths` on `top_route_10` |
+| channels between partitions | at most 10 um | 2.322 um | `make channel-widths` on `top_route_10` |
+| partition setup and hold, slow and fast corners | no negative slack | met in both modes at every corner: setup +0.24 ps (slow), hold +1.7 ps (fast) | `signoff run`, `part_route_7` |
+| top setup and hold, slow and fast corners | no negative slack | setup +28.4 ps (slow); hold -17.3 ps (fast) and -5.5 ps (typical) on one scan link, both modes | `signoff run`, `top_route_10` |
+| flat timing across both levels | no negative slack | setup -3.2 ps (`scan_out[16]`, `func`, slow); hold -37.7 ps (`shift`, slow) and -27.7 ps (`func`, fast) at `u_out_collect.port_valid`; across the boundary, hold out of the partitions -2.0 ps (`func`, fast), into them at least +98.8 ps | `make flat-timing` on both final netlists |
+| SLVT share | at most 25% of cells | 3.61% partition, 5.30% top, 3.67% for the block | `make slvt-share` |
+| partition cells | about 26,000 planned | 64,874 synthesized at `CANDIDATES` = 4, 72,348 placed with taps and fill | `signoff run`, `part_route_7` |
+| top cells of its own | about 12,000 planned | 14,778 synthesized, 20,295 placed | `signoff run`, `top_route_10` |
+| power, sustained workload | | 106.97 mW a partition, 864.8 mW for the block | `signoff run`, both levels |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.32% VDD, 0.57% VSS; top 4.66% VDD and 3.86% VSS, each at the middle of a partition | `signoff run`, both levels |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (routing, drc, lvs, clocks); top SIGNOFF FAIL, with ir, slack, electrical and levels open | `runs/signoff_3.rst` |
+| coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | `signoff run`, both levels |
+| mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95%; partition 90% and 100% | `signoff run`, both levels |
+| scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8; top 37 of 37 chains (73,301 flops), on a second attempt after the first failed to link | `make scan-shift-part scan-shift-top` |
+| scan inputs reach only SI pins under `scan_en` | proved from both netlists | pass | `make scan-in-paths` |
+| no unknown control output after reset | four-state simulation | pass, 66 signals | `make four-state` |
 
 `CANDIDATES` is 4, the setting nearest the planned 26,000 cells. The partition is about 2.5
 times the plan's estimate. The specification (section Size) gives the count per module and its
@@ -61,66 +64,45 @@ core reset, an APB access held across a core reset, assertions on window reads, 
 the core reset in the middle of the spine missed setup on `in_ready`. The partition outline is
 held in the flow's settings.
 
-The sign-off figures below are those of `part_route_3` (commit 47fa2b8, `runs/signoff_2.rst`)
-and `top_route_2`, both made from the RTL of the freeze. Neither level is signed off, and every
-miss stands in `signoff/pending` with its figure. Both levels were then laid out from the
-present RTL:
-
-* `part_route_4` set the stacks five M5 strap pitches apart with strap pairs inside every
-  channel row's ends (for the IR drop), buffered wires over 60 um and swapped the drivers of
-  slew misses on the routed database. Its detailed route did not converge (3,946 violations
-  after six passes, most in two stack channels that the wire-length buffers had filled to 91%)
-  and was stopped. The limit is now 120 um, and `part_route_5` was placed again with it: at global route
-  the channel rows are 63 to 78% full, setup is +2.6 ps and hold -1.3 ps on one scan input.
-  Its detailed route reached 79 violations in nine passes and then stalled in passes that ran
-  18 minutes each on one thread, so it was stopped. Detailed route is now bounded at eight
-  passes, with the ECO stage routing the last violations' nets again. The route of
-  `part_route_5` was run again, gave the same 79 violations, and its ECO stage had not ended
-  when these figures were written. The routed database also gets hold repair by threshold
-  swaps now.
-* `top_route_3` laid the top out on the interim views of `part_route_4`. Its global-route stage
-  now repairs the nets ahead of the route, which took it from over two hours to 12 minutes, and
-  its detailed route ended clean after seven passes.
-* `top_route_4` laid the top out again on the interim views of `part_route_5`, with setup from
-  the reset pins out of the flow's constraints (only the test bypass reached it), setup repair
-  with a 20 ps margin and the wire limit applied again after it. It routed clean in seven
-  passes. Extracted, setup is met (+0.2 ps on the east outputs, +5.7 ps on `in_ready`), hold
-  misses by 2.7 ps on one scan input at the fast corner, and 28 south-edge input pins exceed
-  the slew limit (worst 593 ps). It was made from the RTL before the edge `reset_sync` change.
-* `top_route_5` is the top from the present RTL, laid out to global route on the same views:
-  `scan_out[8]` is its only setup miss (-18.9 ps), `in_ready` and the east outputs have at
-  least +40.8 ps, and hold is +4.0 ps at the fast corner. Its detailed route has not been run.
+Both levels were rebuilt from a clean build area, routed to GDS and signed off whole
+(`runs/signoff_3.rst`). Neither level is signed off; every miss stands in `signoff/pending` with
+its figure. The partition took 1 h 33 min from synthesis to its views on 11 threads, the top
+about 1 h 15 min on 4 to 6 threads, the partition's sign-off 36 minutes and the top's 1 h 45 min,
+most of it in drc.
 
 Known misses and weak points:
 
-* Partition (`part_route_3`, whole sign-off run): static IR drop 0.98% on VDD and 1.02% on VSS
-  against its 0.8% share, worst at a clock buffer in the channel between two stacks (0.78% and
-  0.75% before the stacks' halves were set apart). Slack, clocks, routing, DRC, LVS, parasitics
-  and the gate-level runs now pass. The final report lists 11 pins over the 320 ps slew limit at
-  the slow corner (worst 419 ps on one net). The repair on the routed database now also swaps
-  the drivers of such pins to faster thresholds (13 pins to 5 on that database), and the IR
-  fix of `part_route_4` has not yet been measured.
-  The rtl check stays open: 1,363 of 8,400 registers are not proved against the RTL, where
-  621 registers (such as `u_search_ctrl.pair_key`, constant at `CANDIDATES` = 4) have no
-  partner, while the netlist is proved equal to its synthesized netlist.
-* Top (from `top_route_2`): hold -4.3 ps on four spine registers in `func` and -114.1 ps from
-  `scan_in[32]` in `shift`, slews up to 489 ps on long spine nets, 18 router violations, 20
-  shorts of the spine's M2 rails with the partitions' obstructions, LVS 3 shorts, and VDD drop
-  not analysed. The flow now keeps the spine's rails off the partitions, puts every bump point
-  on a strap of its own net, times the scan inputs with `scan_en` and `test_mode` free, repairs
-  hold to 30 ps (10 ps on port and scan paths) and slews to 40% under the limit. In
-  `top_route_3` these settings met hold at both corners at global route and routed clean, but
-  four outputs missed setup there (worst `scan_out[8]`, -26.8 ps). The APB and test inputs on
-  the south edge all pass through the 2.3 um channel between two lower partitions, where no cell
-  can stand, and read up to 593 ps of slew in `top_route_4`. The global router takes them up
-  the channel, often on M3, rather than over the partitions on M7, and two trials that blocked
-  the lower layers south of the spine left over 11,000 overflows (`runs/top_route_4.rst`).
-* Flat timing (`make flat-timing`) was last run on `part_route_2` and `top_route_2`.
-* The top's mutant run kills 29 of 30 mutants (signoff run `--only design,bench,mutants` at
-  commit d717459). `test=workload` now writes a second configuration inside a frame, which
-  kills `u_part_cfg.frame_begin` inverted. The survivors are a clock-gate enable stuck at 1 in
-  a lane, which changes power only, and the `stream_row` case match of `halfpel_interp` inverted.
-* The top bench's seven runs take 57 s against the 40 s guideline.
+* Partition (`part_route_7`): detailed route leaves 74 violations after its eight passes,
+  nearly all among the window buffer's read multiplexers (AO222x2, AO221x1, OR4x1) in two spots
+  of the lanes, as in `part_route_5` and `part_route_6`; sign-off's routing, lvs (13 shorts) and
+  drc (2 markers) fail on them. The route ECO stage, which routes those nets again, took
+  `part_route_6` from 39 violations to 651 over the whole partition, so it runs only with
+  `ROUTE_ECO=1`. One clock pin has 60.76 ps of slew at the typical corner against 60 ps, and
+  eight pins on one 84-sink net of the placement repair exceed the data slew limit by up to
+  3.7 ps at the fast corner. The rtl check stays open: 1,368 of 8,397 registers are not proved
+  against the RTL, while the netlist is proved equal to its synthesized netlist. Setup (+0.24 ps)
+  and hold (+1.7 ps) are met with almost no margin.
+* Top (`top_route_10`): routing, DRC and LVS are clean. Hold misses by 17.3 ps at the fast
+  corner on one scan link whose flops hang on two branches of the clock trunk; the route
+  repair had timed the trunk without its parasitics, and with that fixed (`top_route_11`) its
+  threshold swaps leave -7.7 ps, which a hold buffer on the routed database would close. 63
+  pins of one 144-sink net (`net5794`) and three south inputs driven by their port exceed the
+  slew limit (worst 367.1 ps); the flow sets no fanout limit. Static drop reads 4.66% on VDD
+  and 3.86% on VSS, each at the middle of a partition, where the analysis feeds the partition's
+  whole current in at the middle of its supply pins; the top's own cells drop at most 1.1%.
+  Whether the partition figure is the grid's or the analysis' is not yet known.
+* Flat timing (`make flat-timing` on both final netlists and SPEFs) fails in all four runs: its
+  worst hold is at `u_out_collect.port_valid`, which the top's own sign-off meets, and one path
+  out of a partition misses hold by 2.0 ps at the fast corner. Each run also printed 2,938
+  warnings about an object or net named NULL, which have not been traced.
+* The scan outputs of the middle columns now leave by the south edge and the south pins keep
+  clear of the middle channel; together they took the top from -107.6 ps to +26.7 ps of setup
+  and from 8 slew misses to none at global route (`top_route_8` to `top_route_10`).
+* The top's mutant run keeps two survivors: a clock-gate enable stuck at 1 in a lane, which
+  changes power only, and the `stream_row` case match of `halfpel_interp` inverted.
+* The top bench's RTL simulation took 31.3 s in the top's sign-off run, the partition's 34.4 s.
+* A trial of the partition with one free site on each side of the read multiplexers
+  (`part_route_8`) is recorded in `runs/part_route_8.rst`.
 
 ## Running
 
