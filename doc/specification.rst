@@ -1105,8 +1105,12 @@ outer columns. The scan outputs of the two middle columns leave by the south edg
 below the scan pins of their lower partition, a crossing of about 150 um on M7 driven by a buffer
 in the spine: along the spine their wires ran 320 to 380 um to the west or east edge, and
 ``scan_out[8]`` missed setup by 107.6 ps at global route (run ``top_route_8``), 301 ps of its
-path in the spine's buffers after 613 ps from the partition's clock pin. ``rst_n`` sits in the middle of
-the south edge with the APB. The core ``reset_sync`` is placed near it, and the port gates of
+path in the spine's buffers after 613 ps from the partition's clock pin. ``rst_n`` sits near the
+middle of the south edge with the APB. The south pins span 0.42 to 0.48 of the die's width
+(386.2 to 441.4 um), over ``u_part5`` and 17 um clear of its channel to ``u_part6``: with the span
+at 0.44 to 0.52, the inputs whose pins lay within 12 um east of that channel climbed it on lower
+layers and eight broke the slew limit at global route (run ``top_route_9``), while inputs over a
+partition go straight up on M7. The core ``reset_sync`` is placed near it, and the port gates of
 ``in_ready`` and ``out_*`` come from a ``reset_sync`` at their own edge, because a gate from the
 middle of the spine crossed 488 um to ``in_ready`` and missed its port budget (run
 ``top_route_4``).
