@@ -1046,7 +1046,8 @@ of the core and lies within half a strap pitch of its centre. The stack pitch (2
 pitches of the M5 power straps, and the row is set so that a pair of VSS and VDD straps stands
 about 1.3 um inside each end of a channel's rows. A channel of 8.1 um, which the pins alone would
 need, left some row ends 5 um from the nearest via stack of their rail, and a clock buffer at such
-an end dropped 0.98% of the supply in ``part_route_3``. The two halves of a stack stand 2.16 um (one row grid) apart, because
+an end dropped 0.98% of the supply in ``part_route_3``; with the straps at the channels' ends the
+partition of ``part_route_7`` dropped 0.32% on VDD and 0.57% on VSS in its sign-off run. The two halves of a stack stand 2.16 um (one row grid) apart, because
 the upper macro's ``rd_out[0]`` pin lies 0.048 um above its lower edge, within M4 spacing of the
 lower macro's obstruction. The flops loaded from one stack's read data alone, with the gates in
 front of them, are held in a window of that stack's channel halfway between the read-data pins of
