@@ -30,7 +30,7 @@ and `top_route_10` (`runs/signoff_3.rst`) and from the project's checks on those
 | target | specification | measured | run |
 |---|---|---|---|
 | cycles per block, sustained workload | at most 180 | 156.9 | `signoff run`, both levels (`runs/signoff_3.rst`) |
-| window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency` at commit cbeb831 |
+| window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency` at commit bf86b0d |
 | partition utilization (cells, taps, macros over core) | 56% | 55.99% from the scan netlist, 60.44% as routed | `make utilization` on `part_route_7` |
 | partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | `make utilization` on `part_route_7` |
 | top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um (301,482.0 um2), spine 27.0 um | `make utilization`, `make channel-widths` on `top_route_10` |
