@@ -112,10 +112,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff` on both levels (lock, design, bench, mutants and coverage), the model
 self-check, the partition unit runs, the partition flow through global placement with its
-checks, and `signoff run --early` at both levels. On a clean clone of commit 713a777, with an
-empty HOME, it passed in 33 min 43 s on a machine that was also routing both levels, against an
-aim of 20 minutes. The top's mutant leg took 2,014 s and the partition's bench, mutants and
-coverage about as long.
+checks, and `signoff run --early` at both levels. On a clean clone of commit e73be88, run with an
+empty environment apart from PATH, it passed in 14 min 40 s (the top's mutants took 877 s).
 
 The physical flow is driven by make, one database per stage:
 
