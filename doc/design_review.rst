@@ -1,15 +1,15 @@
 Macaw-MFSR design review
 ========================
 
-Before design work the plan was checked against the requirements for faults that a concrete case
-can show. Each finding below gives that case, its severity, the fix taken into the Macaw-MFSR
+Before design work the architecture was checked against the requirements for faults that a concrete
+case can show. Each finding below gives that case, its severity, the fix taken into the Macaw-MFSR
 specification and the test or run meant to catch it. Runs written as ``test=NAME`` are runs of the
-top-level testbench, which compares each output block with the reference model, fails on a
-duplicate tag and fails when no beat moves for 40,000 cycles. ``latency``, ``part_candidates``,
+top-level testbench, which compares each output block with the reference model, fails on a duplicate
+tag and fails when no beat moves for 40,000 cycles. ``latency``, ``part_candidates``,
 ``part_edges``, ``part_motion`` and ``part_pan`` are unit tests of one partition, run outside
-sign-off. ``mfsr_part_tb`` is a bench of one partition that sign-off counts for the partition's
-mutants. It runs a 130-band frame, test mode held during a frame, the current-band-first order with
-input gaps and four-band frames under east stalls.
+sign-off. ``mfsr_part_tb`` is a bench of one partition that sign-off counts for the mutants of the
+partition. It runs a 130-band frame, test mode held during a frame, the current-band-first order
+with input gaps and four-band frames under east stalls.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +45,9 @@ input gaps and four-band frames under east stalls.
    * - R3
      - A sweep read at t is captured at t+2 and its second column enters the lanes at t+4. A refine
        read at t+1 is captured at t+3 and overwrites it. With one address for all 14 macros,
-       every base read also reloads the reference capture registers.
+       each base read also reloads the reference capture registers.
      - serious
-     - Each band buffer has its own address, read data is steered by the kind of read, and each
+     - Each band buffer has a separate address, read data is steered by the kind of read, and each
        reference has two column registers, so the second column of a pair waits in
        ``column_next``.
      - The ``win_buffer`` assertion fails when a column register is reloaded before the lanes
@@ -57,21 +57,21 @@ input gaps and four-band frames under east stalls.
    * - R4
      - The lower block of band b at dy = +8 needs picture row 8b+16, in band b+2 and not written
        yet, for the last half-pixel line of its aligned block. Block column 119 at dx = +8 needs
-       word 248, which is never written.
+       word 248, which is not written.
      - serious
-     - The last half-pixel line at the +16 half-pel limit repeats the window's edge sample, in the
-       RTL and the model alike.
+     - The last half-pixel line at the +16 half-pel limit repeats the edge sample of the window, in
+       the RTL and the model alike.
      - ``test=motion`` moves textured content up 4 and left 8 pixels per frame and counts every
        lower block and column 119. The unit test ``part_motion`` moves it by 8 and 8 over four
-       bands in stripes 3 and 7 and needs blocks that reach the window's last row. The
+       bands in stripes 3 and 7 and needs blocks that reach the last row of the window. The
        four-state simulation checks ``out_data`` for X.
    * - R5
      - Band N-1 needs band N, which is never sent, so the partition waits forever or reads band
-       N-1 pair j-8. Band 0 reads the slot of band -1, which holds an old frame or was never
-       written. In the first two frames the reference buffers were never written, and 0 times X
+       N-1 pair j-8. Band 0 reads the slot of band -1, which holds an old frame or was not
+       written. In the first two frames the reference buffers were not written, and 0 times X
        is X.
      - serious
-     - Rows outside the picture are clamped to the edge row, bands -1 and N are never awaited,
+     - Rows outside the picture are clamped to the edge row, bands -1 and N are not awaited,
        the frame store fills the outer margins of stripes 0 and 7, and a missing reference is
        selected out of the fusion.
      - ``test=reset_core`` runs a four-band frame with distinct top and bottom content from the
@@ -95,12 +95,12 @@ input gaps and four-band frames under east stalls.
        which applies it from frame 3.
    * - R7
      - ASAP7's scan flops (SDFH, SDFL) have no asynchronous reset. With asynchronous resets and the
-       reset synchronizers in the chains, a 0 shifted into a synchronizer's second stage clears the
-       whole domain in mid-shift.
+       reset synchronizers in the chains, a 0 shifted into the second stage of a synchronizer clears
+       the whole domain in mid-shift.
      - serious
      - Registers reset synchronously from ``reset_sync``, whose two flops stay out of the chains
        and whose output follows the reset pin in test mode.
-     - Scan shift simulation through every chain with alternating and walking-one patterns
+     - Scan shift simulation through each chain with alternating and walking-one patterns
        (``make scan-shift-part``: all 8 partition chains on the netlist after global-route
        repair; the top's 37 chains wait for its routed netlist).
    * - R8
@@ -114,21 +114,21 @@ input gaps and four-band frames under east stalls.
      - ``part_synth_1``, the sizing synthesis at ``CANDIDATES`` = 4, 5 and 6, and
        ``part_place_1`` to ``part_place_3``, counted per module.
    * - R9
-     - Balancing the top's registers to the partitions' ``clk`` pins makes partition registers
+     - Balancing the top-level registers to the partition ``clk`` pins makes partition registers
        about 120 ps late at the fast corner, so each partition input needs about 75 ps of hold
        buffering in the spine.
      - moderate
-     - The top's tree is balanced to the partitions' registers, from the clock latency in their
+     - The top-level tree is balanced to the partition registers, from the clock latency in their
        timing views.
-     - Flat hold timing at the slow and fast corners on ``px_*`` and ``cfg_*``, and the hold
-       buffer count after the top's clock tree. In ``top_route_1`` the top's registers arrive at
+     - Flat hold timing at the slow and fast corners on ``px_*`` and ``cfg_*``, and the hold buffer
+       count after the top-level clock tree. In ``top_route_1`` the top-level registers arrive at
        952.3 ps against 960.6 ps for the partitions' registers, and hold into the partitions is
        +276.4 ps slow and +114.5 ps fast at global route. Flat timing waits for both routed
        netlists.
    * - R10
      - The macro row of a partition draws about 2.6 W/mm2. Scaled from an ASAP7 figure of 1.3% at
        1.6 W/mm2 with bumps 50 um apart, the top reads about 2.1% over the macros against a share
-       of 2.0%, while a partition's own drop is 0.4% to 0.6%.
+       of 2.0%, while the drop inside a partition is 0.4% to 0.6%.
      - moderate
      - The limit is shared as 0.8% in a partition and 2.2% in the top, and bump sites are at most
        45 um apart over the partitions.
@@ -143,12 +143,12 @@ input gaps and four-band frames under east stalls.
      - The pipeline from read address to running minimum is exactly 7 stages for the second column
        of a pair, with no margin, and a candidate after a down step has no read of its own.
      - minor
-     - The count starts at the read that brings the candidate's last column, and the
+     - The count starts at the read that brings the last column of the candidate, and the
        specification says so.
      - ``latency`` issues reads and counts the cycles to the minimum register.
 
-A second reading of the plan against the requirements gave four more cases. Each was run as a
-directed test of the top-level testbench (``make directed``) on the RTL of the first full pass,
+A second reading of the architecture against the requirements gave four more cases. Each was run as
+a directed test of the top-level testbench (``make directed``) on the RTL of the first full pass,
 and the design was changed where the test failed.
 
 .. list-table::
@@ -164,13 +164,13 @@ and the design was changed where the test failed.
      - A long pause of the frame store could let a search, refine or fuse read window-buffer words
        of the next band before they are written.
      - serious
-     - None needed. Every sweep, refine and base read already waits on the written count of its
+     - None needed. Each sweep, refine and base read already waits on the written count of its
        frame role. Assertions on those reads and on the write order were added.
      - ``test=pause`` and ``test=pause_late`` (3,000-cycle pauses at the points of greatest lead)
        and the unit runs ``pause_s3`` and ``pause_late_s7``, with a bound check of every window
        read. They passed on the first RTL.
    * - R14
-     - Each partition took a new configuration at its own frame start, so a write near a frame
+     - Each partition took a new configuration at its local frame start, so a write near a frame
        boundary split one frame between two base weights or two band counts.
      - serious
      - ``frame_seq`` begins each frame in all partitions with one broadcast, once every
@@ -182,7 +182,7 @@ and the design was changed where the test failed.
      - After a core reset in the middle of the band-0 start beats, stripes 4 to 7 processed frame
        n and stripes 0 to 3 waited for n+1, and the west stream then stopped.
      - serious
-     - ``stripe_dist`` discards every beat until one frame-start beat (band 0 of the previous
+     - ``stripe_dist`` discards all beats until one frame-start beat (band 0 of the previous
        frame for stripe 0) and opens all stripes from it.
      - ``test=reset_start`` failed with stripes 0 to 3 silent and ``in_ready`` low for good, and
        passes now.
@@ -203,9 +203,9 @@ tree, the IR analysis and the four-state simulation have not been run.
 Kit facts
 ---------
 
-The same check of the plan found two facts about the kit.
+The same check of the architecture found two facts about the kit.
 
 * The stock ``fakeram_256x64`` model ORs a written word into the old one and reads X after a cycle
-  with ``ce_in`` low, so the testbench uses its own model of the macro.
+  with ``ce_in`` low, so the testbench uses a model of the macro written for the project.
 * The stock ASAP7 flow lists the SDF* and ICG* cells as not to be used, so the flow overrides that
   list to place scan flops and clock gates.

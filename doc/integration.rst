@@ -3,9 +3,9 @@ Macaw-MFSR integration notes
 
 ``mfsr_top`` is a block of 919.566 x 333.720 um. It holds eight placements of the hardened
 partition ``mfsr_part`` (227.07 x 151.20 um), four above and four below a spine of 27.0 um that
-carries the top's own logic. The stream ports sit on the west and east ends of the spine,
-and the APB and test ports on the south edge. The block has its own power mesh on M7 to M9 and
-expects bumps over its whole area. Ports, registers and resets as seen by a testbench are
+carries the logic of the top itself. The stream ports sit on the west and east ends of the spine,
+and the APB and test ports on the south edge. The block has a power mesh on M7 to M9 and expects
+bumps over its whole area. Ports, registers and resets as seen by a testbench are
 specified in the Macaw-MFSR interface document, and the buffers and macros of a partition in the
 Macaw-MFSR memory map. Unless a figure names another run, it comes from ``part_route_9`` and
 ``top_route_15`` and their sign-off runs (``signoff_4``).
@@ -14,10 +14,10 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels from their final databases in
-``build/handoff``, one folder a level, and lists every file in ``MANIFEST.txt`` with its level,
+``build/handoff``, one folder a level, and lists each file in ``MANIFEST.txt`` with its level,
 corner or mode, size, run and commit (``HANDOFF_RUN`` names the run). It fails on a missing or
-empty file, on a partition view that differs from the one the top's sign-off read, and on a top
-GDS that does not hold the routed partition eight times.
+empty file, on a partition view that differs from the one read by the sign-off of the top, and on
+a top GDS that does not hold the routed partition eight times.
 
 .. list-table::
    :header-rows: 1
@@ -27,36 +27,36 @@ GDS that does not hold the routed partition eight times.
      - Content
      - Corner or mode
    * - ``mfsr_part.gds``, ``mfsr_top.gds``
-     - layout, the top's with the partition's layout merged
+     - layout, that of the top with the partition layout merged
      -
    * - ``mfsr_part.lef``, ``mfsr_top.lef``
      - abstract, obstruction over the whole die on every routing layer used
      -
    * - ``mfsr_part_<corner>.lib``, ``mfsr_top_<corner>.lib``
-     - timing model, each corner written in a session of its own from constraints without a
+     - timing model, each corner written in a separate session from constraints without a
        driving cell on the clock ports
      - slow, typical, fast
    * - ``mfsr_part_synth.v``, ``mfsr_top_synth.v``
      - synthesized netlist
      -
    * - ``mfsr_part.v``, ``mfsr_top.v``
-     - final netlist, the top's with the partitions as instances
+     - final netlist, that of the top with the partitions as instances
      -
    * - ``mfsr_part.spef``, ``mfsr_top.spef``
-     - parasitics, from the kit's one set of extraction rules, for every corner
+     - parasitics, from the single set of extraction rules of the kit, for all corners
      - every
    * - ``<level>.<mode>.sdc``
-     - constraints as committed, which source the sign-off's ``sdc.tcl`` for the port budgets
+     - constraints as committed, which source ``sdc.tcl`` of the sign-off for the port budgets
      - func, shift
    * - ``<level>.<mode>.<corner>.resolved.sdc``
      - the same constraints with each port budget written against its reference pin, usable
        without ``sdc.tcl``
      - func, shift at each corner
 
-The partition's LEF and Liberty are the files that the top's flow and sign-off read. The top's
-Liberty keeps the scan arcs, with ``scan_en`` free and ``test_mode`` held at 0. Left free,
-``test_mode`` opens the reset bypass and adds combinational arcs from ``rst_n``, ``presetn`` and
-``test_mode`` to 185 outputs that exist only in test.
+The partition LEF and Liberty are the files that the flow and the sign-off of the top read. The
+Liberty view of the top keeps the scan arcs, with ``scan_en`` free and ``test_mode`` held at 0. Left
+free, ``test_mode`` opens the reset bypass and adds combinational arcs from ``rst_n``, ``presetn``
+and ``test_mode`` to 185 outputs that exist only in test.
 
 Floorplan
 ---------
@@ -68,7 +68,7 @@ Floorplan
    registers in the channels, and every pin lies on the spine edge at the bottom.
 
 Partitions 0 to 3 stand west to east above the spine, unmirrored (R0). Partitions 4 to 7 stand
-below it, mirrored about the x axis (MX), so that the pin edge of every partition faces the
+below it, mirrored about the x axis (MX), so that the pin edge of each partition faces the
 spine. Partition ``u_part<c+4>`` is the one opposite ``u_part<c>``, and both form column c.
 
 .. list-table:: Partition placement in ``top_route_15``
@@ -88,18 +88,17 @@ spine. Partition ``u_part<c+4>`` is the one opposite ``u_part<c>``, and both for
      - (2.160 + 229.392c, 2.160)
      - upper edge, y = 153.360 um
 
-The column pitch of 229.392 um is a multiple of 0.432 um, an M5 track and a placement site, so
-every partition pin lands on an M5 track of the top. The channels between neighbouring partitions
-are 2.322 um wide and the block's margin is 2.16 um. The spine runs from y = 153.36 to 180.36 um,
+The column pitch of 229.392 um is a multiple of 0.432 um, an M5 track and a placement site, so every
+partition pin lands on an M5 track of the top. The channels between neighbouring partitions are
+2.322 um wide and the margin of the block is 2.16 um. The spine runs from y = 153.36 to 180.36 um,
 and its rows stop one row short of the partitions. Two blocks of rows in the channel between
 ``u_part5`` and ``u_part6`` hold the buffers of the south inputs.
 
 Pins
 ~~~~
 
-Every signal pin of the partition is on its pin edge, on M5, at least four tracks apart. The
-positions below are in the partition's own coordinates and hold in both orientations, since MX
-keeps x.
+All signal pins of the partition are on its pin edge, on M5, at least four tracks apart. The
+positions below are in partition coordinates and hold in both orientations, since MX keeps x.
 
 .. list-table:: Partition pins in ``part_route_9``
    :header-rows: 1
@@ -176,7 +175,7 @@ keeps x.
      - M7
      - x = 386.2 to 441.4 um, over ``u_part5``
 
-The south pins cross the lower row on M7, over the partition, because the partition's abstract
+The south pins cross the lower row on M7, over the partition, because the partition abstract
 blocks M1 to M6 over its whole die. Each south input that drives logic enters through a buffer at
 the foot of the channel and a repeater halfway up it, and each south output is driven by a
 ``BUFx12f`` in the spine. The address bits [1:0] and the write data above bit 8 drive nothing.
@@ -201,7 +200,7 @@ Layers
      - signals
      - signals, supply straps of the channel rows
    * - M4
-     - signals, the macros' pins
+     - signals, the macro pins
      - signals, west and east pins
    * - M5
      - signals, power straps (a VSS and VDD pair every 5.4 um), signal pins
@@ -219,9 +218,9 @@ Layers
 Power
 -----
 
-A partition's supply pins are 28 horizontal M6 stripes of each net, 0.288 um wide, across the
-whole core width (x = 2.16 to 224.91 um), with one VDD and one VSS pin every 5.4 um. The top's
-mesh joins them from above.
+The supply pins of a partition are 28 horizontal M6 stripes of each net, 0.288 um wide, across the
+whole core width (x = 2.16 to 224.91 um), with one VDD and one VSS pin every 5.4 um. The mesh
+of the top joins them from above.
 
 .. list-table:: Top mesh
    :header-rows: 1
@@ -246,8 +245,8 @@ mesh joins them from above.
        each pin)
 
 Bump sites alternate between VDD and VSS on a 21.6 um grid, so that the sites of one net are
-43.2 um apart, inside the specification's limit of 45 um over the partitions. The sign-off
-configuration of the top lists every site (``signoff/mfsr_top.toml``, written by
+43.2 um apart, inside the limit of 45 um over the partitions in the specification. The sign-off
+configuration of the top lists all sites (``signoff/mfsr_top.toml``, written by
 ``make top-bumps``).
 
 A partition draws 108.86 mW under the sustained workload, 83.4 mW of it in the macros, which
@@ -257,12 +256,12 @@ count 3 mW each at full load on top of their simulated power. The block draws 87
 Static drop
 ~~~~~~~~~~~
 
-The drops of the two levels add. The partition's analysis holds its M6 pins at the supply and
-finds the drop from those pins to its cells. The top's analysis feeds each partition's current
-into those pins and finds the drop from the bumps to them. A cell inside a partition sees both in
-series, so the 3% of each rail is shared out, 0.8% to the partition and 2.2% to the top. The top
-takes the larger share because every partition's macro row draws about 2.6 W/mm2 along the edge
-of the die, beyond the last row of bumps (finding R10).
+The drops of the two levels add. The analysis of the partition holds its M6 pins at the supply
+and finds the drop from those pins to its cells. The analysis of the top feeds the current of each
+partition into those pins and finds the drop from the bumps to them. A cell inside a partition
+sees both in series, so the 3% of each rail is shared out, 0.8% to the partition and 2.2% to the
+top. The top takes the larger share because the macro row of each partition draws about
+2.6 W/mm2 along the edge of the die, beyond the last row of bumps (finding R10).
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -294,11 +293,12 @@ of the die, beyond the last row of bumps (finding R10).
      - 3.93%
      - ``signoff_5`` on ``top_route_16``
 
-The sum is an upper bound, because the top's worst spot lies at the south input buffers at the
-foot of the middle channel, where the partitions' share is nil. The sign-off's own analysis of
-the top feeds each partition's whole current in at the middle of its pins and reads a drop that
-lies mostly along the 0.288 um pin, so it stands under a ``tool:`` row in ``signoff/pending``, and
-``make top-ir`` stands in for it (Macaw-MFSR specification, section Static drop of the top).
+The sum is an upper bound, because the worst spot of the top lies at the south input buffers at the
+foot of the middle channel, where the share of the partitions is nil. The analysis of the sign-off
+feeds the whole current of each partition in at the middle of its pins and reads a drop that lies
+mostly along the 0.288 um pin. The check therefore stands under a ``tool:`` row in
+``signoff/pending``, and ``make top-ir`` stands in for it (Macaw-MFSR specification, section Static
+drop of the top).
 
 Clocks
 ------
@@ -324,7 +324,7 @@ bounded to one core period in the constraints.
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 
-The partition's ``clk`` pin is in the middle of its pin edge. Its tree is built inside the
+The ``clk`` pin of the partition is in the middle of its pin edge. Its tree is built inside the
 partition, and the timing model gives the arrival at the earliest and the latest register as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. The mean arrival over all
 registers is written beside each model, and the port budgets of both levels count from it.
@@ -354,25 +354,25 @@ registers is written beside each model, and the port budgets of both levels coun
      - 260.5, 280.1 ps
      - 182.4 ps
 
-Each model is written with the transition that the top's trunk gives a partition's ``clk`` pin at
-that corner (run ``top_route_10``). The partition's sign-off read 110.1 ps of skew and 330.7 ps of
-latency at the slow corner.
+Each model is written with the transition that the trunk of the top gives a partition ``clk`` pin at
+that corner (run ``top_route_10``). The sign-off of the partition read 110.1 ps of skew and 330.7 ps
+of latency at the slow corner.
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's ``clk`` tree starts with a trunk of ``BUFx12`` placed by the flow, a binary tree of
+The top-level ``clk`` tree starts with a trunk of ``BUFx12`` placed by the flow, a binary tree of
 equal branches from the middle of the spine to eight taps, each under one eighth of the spine.
-The tree builder serves each tap with LVT buffers for the top's registers. Each partition's
-``clk`` pin hangs on the trunk node that stands at the middle of its column, so the two
+The tree builder serves each tap with LVT buffers for the top-level registers. The ``clk`` pin
+of each partition hangs on the trunk node that stands at the middle of its column, so the two
 partitions of a column share one node.
 
-The trunk is balanced to the partitions' registers, not to their ``clk`` pins (finding R9). The
-arrival of a partition's registers is taken as the arrival at its ``clk`` pin plus the mean
+The trunk is balanced to the partition registers, not to their ``clk`` pins (finding R9). The
+arrival at the registers of a partition is taken as the arrival at its ``clk`` pin plus the mean
 register latency of its slow model. Delay buffers (``BUFx4``, counted at 25 ps) are then added in
-two steps: first ahead of every tap whose registers arrive early, until each tap is within half a
-buffer of the latest, and then ahead of the taps or of the partitions' pins, whichever side is
-early. The balance is computed without derates (``flow/mfsr_top/cts.tcl``).
+two steps. They are added first ahead of each tap whose registers arrive early, until each tap is
+within half a buffer of the latest, and then ahead of the taps or of the partition pins, whichever
+side is early. The balance is computed without derates (``flow/mfsr_top/cts.tcl``).
 
 .. list-table:: Clock arrival at the registers
    :header-rows: 1
@@ -401,14 +401,14 @@ early. The balance is computed without derates (``flow/mfsr_top/cts.tcl``).
 
 The tree of ``top_route_14`` was balanced to a mean latency of 290.0 ps, read from trial models of
 ``part_route_7``, where the models of ``part_route_9`` give 300.5 ps. ``pclk`` enters through the
-port buffer and repeater of its crossing and has a tree of its own.
+port buffer and repeater of its crossing and has a separate tree.
 
 Resets
 ------
 
 Each reset pin enters only ``reset_sync`` cells, which assert at once and release on their clock.
 Their two flops are the only ones with an asynchronous reset, and they stay out of the scan
-chains. Every other register resets synchronously.
+chains. All other registers reset synchronously.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ chains. Every other register resets synchronously.
    * - ``u_core_reset``
      - ``clk``
      - ``rst_n``
-     - a register chain of five stages. Partitions of column c take stage c and the top's units
+     - a register chain of five stages. Partitions of column c take stage c and the top units
        stage 4, so that no partition leaves reset after the units that talk to it. Placed near the
        ``rst_n`` pin.
    * - ``u_west_reset``
@@ -460,7 +460,7 @@ Scan
 Scan is full apart from the ten ``reset_sync`` flops. Each partition has 8 chains, which the top
 stitches in pairs across the spine: ``scan_in[8p+c]`` enters chain c of ``u_part<p>`` (p 0 to 3),
 continues through chain c of ``u_part<p+4>`` and leaves at ``scan_out[8p+c]``. The top adds four
-chains of its own ``clk`` registers and one of its ``pclk`` registers. No chain mixes clocks or
+chains of its ``clk`` registers and one of its ``pclk`` registers. No chain mixes clocks or
 ends on the first stage of a synchronizer.
 
 .. list-table:: Scan chains
@@ -476,11 +476,11 @@ ends on the first stage of a synchronizer.
      - ``clk``
      - 2,168 for c = 3 and 7, 2,166 for the others
    * - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - the top's ``clk`` registers in four runs from west to east, ordered along the clock tree
+     - the top-level ``clk`` registers in four runs from west to east, ordered along the clock tree
      - ``clk``
      - 849, 850, 849, 850
    * - ``scan_in[36]``, ``scan_out[36]``
-     - the top's ``pclk`` registers
+     - the top-level ``pclk`` registers
      - ``pclk``
      - 63
 
@@ -496,7 +496,7 @@ A partition chain holds 1,083 or 1,084 flops (8,666 in all, ``part_route_9``), a
      - Effect
    * - ``scan_en``
      - 1
-     - selects the scan input of every scan flop and enables every clock gate
+     - selects the scan input of each scan flop and enables all clock gates
    * - ``test_mode``
      - 1
      - holds the chip enable of all macros low, so shifting neither reads nor writes them, and
@@ -511,12 +511,12 @@ A partition chain holds 1,083 or 1,084 flops (8,666 in all, ``part_route_9``), a
 In ``func`` both ``scan_en`` and ``test_mode`` are held at 0, and the paths from ``scan_in`` are
 declared false. ``make scan-in-paths`` proves from both final netlists that each scan input reaches
 only scan inputs of flops whose scan enable follows ``scan_en`` without inversion.
-``build/mfsr_top/scan_chains.txt`` lists each of the top's own chains flop by flop from scan input
-to scan output. The partition chains are stitched by location after global placement, and their
-order stands only in the partition's netlist. The kit's scan flops have an inverting output
-alone, so every flop inverts the bit that it passes on (``scan_chains.txt`` counts 849 inversions
-on the 849 flops of chain 32). ``scripts/scan_shift.py`` traces every chain and its parity from a
-netlist, and ``make scan-shift-part`` and ``make scan-shift-top`` passed through every chain of
+``build/mfsr_top/scan_chains.txt`` lists each top-level chain flop by flop from scan input to
+scan output. The partition chains are stitched by location after global placement, and their
+order stands only in the partition netlist. The scan flops of the kit have an inverting output
+alone, so each flop inverts the bit that it passes on (``scan_chains.txt`` counts 849 inversions
+on the 849 flops of chain 32). ``scripts/scan_shift.py`` traces each chain and its parity from a
+netlist, and ``make scan-shift-part`` and ``make scan-shift-top`` passed through all chains of
 both final netlists (``signoff_4``).
 
 Timing views and corners
@@ -543,8 +543,8 @@ Timing views and corners
      - setup and hold, both modes
      - ``mfsr_part_fast.lib``
 
-Every corner adds 5% on-chip variation, early and late. The top's constraints place these
-external delays on its ports, counted from the mean clock arrival at the top's registers.
+Each corner adds 5% on-chip variation, early and late. The top-level constraints place these
+external delays on the ports, counted from the mean clock arrival at the top-level registers.
 
 .. list-table:: Top port constraints
    :header-rows: 1
@@ -583,21 +583,22 @@ Estimates
 
 Some figures rest on models and are estimates:
 
-* The macros have a typical view only (0.70 V, 25 C), which every corner reads with a derate of
-  10% each way on the macros' delays. Every slack on a path into or out of a macro, at either
-  level, is an estimate.
+* The macros have a typical view only (0.70 V, 25 C), which each corner reads with a derate of
+  10% each way on the macro delays. Each slack on a path into or out of a macro, at either level,
+  is an estimate.
 * The top is timed with the partitions as their timing models, whose figures differ from the flat
   analysis of both levels by up to 9.7 ps on ``u_part2/px_credit`` at the fast corner
   (``signoff_4``). The flat figure is the reference.
-* The macros' power is their typical view's figure plus the 3 mW a macro of the requirements.
-* The top's static drop comes from ``make top-ir``, which stands in for the sign-off's check.
+* The power of the macros is the figure of their typical view plus 3 mW a macro at full load.
+* The static drop of the top comes from ``make top-ir``, which stands in for the check of the
+  sign-off.
 * The area that the replacement of the 256x128 macro cost is computed on the abstract outlines
   (Macaw-MFSR memory map, section Area cost).
 
 Known misses
 ------------
 
-The partition is signed off (SIGNOFF PASS on ``part_route_10``). The top is not: its sign-off on
+The partition is signed off (SIGNOFF PASS on ``part_route_10``). The top is not. Its sign-off on
 ``top_route_16`` gives SIGNOFF OPEN with only the static drop open, under a row of
 ``signoff/pending`` that names the analysis as the cause (``signoff_5``). Thin margins are listed
 too.

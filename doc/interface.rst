@@ -102,8 +102,8 @@ Top ports
    * - ``test_mode``
      - in
      - 1
-     - test mode, holds the macros' chip enables low and passes each reset pin straight to its
-       domain
+     - test mode, holds the chip enables of the macros low and passes each reset pin straight to
+       its domain
    * - ``scan_en``
      - in
      - 1
@@ -153,11 +153,11 @@ c runs from 0 to 255, and for each c the stripes k = 0 to 7 follow in turn. For 
 sends:
 
 #. the current band s+1, pair c, if 0 <= s+1 < N and c < 248,
-#. the previous frame's band s+2, pair c-8, and then the same band and pair of the frame before,
+#. band s+2 of the previous frame, pair c-8, and then the same band and pair of the frame before,
    if 0 <= s+2 < N and c >= 8.
 
-Frames follow back to back. The first beat of each frame in this order, pair 0 of the previous
-frame's band 0 for stripe 0 in step -2, is its frame-start beat. All three roles are sent in each
+Frames follow back to back. The first beat of each frame in this order (pair 0 of band 0 of the
+previous frame for stripe 0, in step -2) is its frame-start beat. All three roles are sent in each
 frame, also while a reference is not valid yet. Such a reference is written but not read. A frame
 takes 3 x 248 x 8 x N beats, 1,607,040 at 270 bands, which is under a tenth of the cycles in a
 frame at 60 frames/s.
@@ -168,9 +168,9 @@ the current ring absorb, and the references trail the refine stage that releases
 
 Any other order works in which the frame-start beat comes first, for each stripe and role bands
 and pairs arrive in order, no current beat waits behind a reference beat of the same stripe, and
-every beat of a frame, of all stripes, comes before the first beat of the next frame. Sending the
+all beats of a frame, of all stripes, come before the first beat of the next frame. Sending the
 whole current band first in each step is one example. An order that breaks one of these rules can
-stop the stream for good, because a current beat waits behind a reference beat, or a partition
+stop the stream permanently, because a current beat waits behind a reference beat, or a partition
 that has finished a frame waits for the others before it starts the next. ``in_ready`` then stays
 low, and nothing is lost or reordered.
 
@@ -178,13 +178,13 @@ Frame start
 ~~~~~~~~~~~
 
 The frame-start beat is the start beat of band 0 of the previous frame (role 1) for stripe 0, so
-``in_tag`` = 0x5000. The frame store sends it before every other beat of its frame, of any role and
-stripe. It is an ordinary beat with its own word, not an extra one.
+``in_tag`` = 0x5000. The frame store sends it before all other beats of its frame, of any role and
+stripe. It is an ordinary beat that carries a word, not an extra one.
 
-After ``rst_n`` the top accepts and discards every west beat until a frame-start beat arrives, and
+After ``rst_n`` the top accepts and discards all west beats until a frame-start beat arrives, and
 from that beat on it passes the stream to the partitions. All eight partitions therefore begin with
 the same frame, and each receives all three roles of it from band 0. If ``rst_n`` is released after
-the frame-start beat of a frame has been sent, the rest of that frame is discarded in every stripe
+the frame-start beat of a frame has been sent, the rest of that frame is discarded in all stripes
 and processing resumes with the next frame.
 
 Input handling
@@ -193,19 +193,19 @@ Input handling
 Each partition has two input slots shared by the three roles. A beat is written when its word has
 been released by its last reader. Beats of one role are written in arrival order, and in the slots
 a beat of one role never waits behind a beat of another role. A beat that waits for its word keeps
-its slot, so two waiting beats close the partition's input, and the top then holds every beat
+its slot, so two waiting beats close the input of the partition, and the top then holds all beats
 behind them with ``in_ready`` low.
 
-A start-of-band beat begins the next band of its role, which is the next reference slot in
-rotation or the next 248 words of the current ring. The partition places bands by counting the
-start beats of each role and reads the band field only of a role's first band 0 after ``rst_n``,
-so the band field must follow that count. Each band must carry 248 pairs of each role. A start
-beat that comes before pair 247 of the band ahead of it is not detected, and the blocks that read
-the missing words get whatever those words last held. The following beats are accepted and
-discarded, and their slot is freed at once:
+A start-of-band beat begins the next band of its role, which is the next reference slot in rotation
+or the next 248 words of the current ring. The partition places bands by counting the start beats of
+each role and reads the band field only in the first band 0 of a role after ``rst_n``. The band
+field must therefore follow that count. Each band must carry 248 pairs of each role. A start beat
+that comes before pair 247 of the band ahead of it is not detected, and the blocks that read the
+missing words get whatever those words last held. The following beats are accepted and discarded,
+and their slot is freed at once:
 
 * after ``rst_n``, all beats ahead of the first frame-start beat, which the top discards,
-* in a partition after ``rst_n``, all beats of a role up to that role's start beat of band 0,
+* in a partition after ``rst_n``, all beats of a role up to the start beat of band 0 of that role,
 * a beat that is not a start beat and follows pair 247 of its band,
 * all beats of role 3.
 
@@ -255,10 +255,10 @@ APB
 ---
 
 The APB3 slave runs on ``pclk`` with a 12-bit byte address and 32-bit data. Address bits [1:0]
-are ignored, so an access that is not word aligned goes to the word that holds its byte. Every
+are ignored, and an access that is not word aligned goes to the word that holds its byte. Each
 access is carried to ``clk`` by request and acknowledge and completes when the acknowledge
-returns, so ``apb_pready`` is low for several ``pclk`` cycles and the master must accept any
-number of wait states. A write took 7 ``pclk`` edges from the setup phase to completion in
+returns. ``apb_pready`` is therefore low for several ``pclk`` cycles, and the master must accept
+any number of wait states. A write took 7 ``pclk`` edges from the setup phase to completion in
 ``test=reset_apb`` of the sign-off run on ``top_route_15`` (``signoff_4``). An access that follows
 another at once can wait a few more cycles, until the acknowledge of the one before has fallen.
 Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-only registers are
@@ -340,7 +340,7 @@ Configuration
 ``frame_seq`` holds the one copy of the configuration on ``clk`` and broadcasts each write of
 SAD_SHIFT, BANDS, BASE_WEIGHT or WEIGHT to all partitions over ``cfg_*``. A partition stores a write
 at once in its staged copy and copies the staged values to its active copy when the frame begins.
-All partitions begin a frame on the same broadcast, so every block of a frame, in every stripe, is
+All partitions begin a frame on the same broadcast, so all blocks of a frame, in all stripes, are
 processed with one configuration. IRQ_EN takes effect at once, and ``rst_n`` returns all
 registers to their reset values.
 
@@ -354,8 +354,9 @@ BASE_WEIGHT or WEIGHT applies as follows.
 * A write between these bounds applies from frame k or from frame k+1, in all stripes alike.
 
 A write made after ``rst_n`` and before the stream starts therefore applies from frame 0. Software
-that writes the next frame's configuration on the frame-done interrupt has it applied from that
-frame if the frame store holds that frame's first beats back until the writes have completed. The
+that writes the configuration of the next frame on the frame-done interrupt has it applied from
+that frame if the frame store holds back the first beats of that frame until the writes have
+completed. The
 mechanism is described in the Macaw-MFSR specification, section Frame begin.
 
 Status and interrupt
@@ -364,18 +365,8 @@ Status and interrupt
 A band is counted in STATUS once all eight partitions have finished it. When all eight have
 finished the frame, FRAMES increments, FRAME_DONE is set and STATUS returns to 0, so STATUS reads
 0 to N-1. FRAME_DONE is cleared by writing 1 to bit 0. ``apb_irq`` is FRAME_DONE and IRQ_EN,
-registered on ``clk``, synchronized to ``pclk`` and registered again in ``apb_regs``, so it
-follows a change of either bit 3 or 4 ``pclk`` edges later.
-
-Test ports
-----------
-
-``test_mode`` and ``scan_en`` are low in normal operation. In scan shift both are high, and
-``clk`` and ``pclk`` run at 100 MHz. ``test_mode`` holds the ``ce_in`` of all macros low and makes
-each reset synchronizer follow its reset pin, so ``rst_n`` and ``presetn`` act as synchronous
-resets of their domains. The scan shift simulation holds both high while it shifts. ``scan_en``
-selects the scan path of every scan flop and enables every clock gate. The chains and their
-lengths are listed in the Macaw-MFSR integration notes.
+registered on ``clk``, synchronized to ``pclk`` and registered again in ``apb_regs``. It follows
+a change of either bit 3 or 4 ``pclk`` edges later.
 
 Partition ports
 ---------------
@@ -468,8 +459,8 @@ its ports are timed against ``clk``.
    * - ``stat_band_done``
      - out
      - 1
-     - one-cycle pulse, in the cycle after the last beat of a band's last block (the lower block
-       of column 119) is accepted
+     - one-cycle pulse, in the cycle after the last beat of the last block of a band (the lower
+       block of column 119) is accepted
    * - ``stat_frame_done``
      - out
      - 1
@@ -481,10 +472,20 @@ each output is driven from a register. ``blk_ready`` may feed logic ahead of the
 shifted during scan. After reset the top holds two credits for each partition and returns one with
 each ``px_credit`` pulse. The top adds the stripe to ``blk_tag`` to form ``out_tag``.
 
+Test ports
+----------
+
+``test_mode`` and ``scan_en`` are low in normal operation. In scan shift both are high, and ``clk``
+and ``pclk`` run at 100 MHz. ``test_mode`` holds the ``ce_in`` of all macros low and makes each
+reset synchronizer follow its reset pin, so that ``rst_n`` and ``presetn`` act as synchronous resets
+of their domains. The scan shift simulation holds both high while it shifts. ``scan_en`` selects the
+scan path of each scan flop and enables all clock gates. The chains and their lengths are listed in
+the Macaw-MFSR integration notes.
+
 Resets
 ------
 
-Each reset acts on its own domain alone (finding R6). ``rst_n`` resets every ``clk`` register of
+Each reset acts on its domain alone (finding R6). ``rst_n`` resets all ``clk`` registers of
 the top and of the eight partitions, and ``presetn`` only ``apb_regs`` and the ``pclk`` side of
 ``cfg_cdc``.
 
@@ -501,7 +502,7 @@ the top and of the eight partitions, and ``presetn`` only ``apb_regs`` and the `
        synchronizer. ``pclk`` logic keeps running.
    * - ``rst_n`` released
      - Registers at their reset values, STATUS, FRAMES and FRAME_DONE 0. ``in_ready`` rises, and
-       west beats are discarded up to the next frame-start beat, so every stripe starts with the
+       west beats are discarded up to the next frame-start beat, so all stripes start with the
        same frame. The first frame has no valid reference and outputs the base blocks, and the
        second uses reference 0 only. APB accesses held or refused by the reset complete (section
        Where requests meet).
@@ -511,7 +512,7 @@ the top and of the eight partitions, and ``presetn`` only ``apb_regs`` and the `
    * - ``presetn`` released
      - ``apb_irq`` returns to FRAME_DONE and IRQ_EN. Accesses are served as before.
 
-A reset asserts at once and releases on its domain's clock, so each clock must run while its
+A reset asserts at once and releases on the clock of its domain, so each clock must run while its
 reset is asserted. Outside test mode a pulse of any length resets the whole domain. Edges are
 counted from the release of the pin, and each synchronizer can take one edge more when it resolves
 late.
@@ -523,11 +524,11 @@ late.
    * - Event
      - Effect
    * - ``rst_n`` falls
-     - The stream and APB outputs above fall at once. The top's ``clk`` registers reset on the next
-       ``clk`` edge, the partitions' on the third.
+     - The stream and APB outputs above fall at once. The top-level ``clk`` registers reset on the
+       next ``clk`` edge, those of the partitions on the third.
    * - ``rst_n`` rises
      - The partitions of column c (``u_part<c>`` and ``u_part<c+4>``) leave reset on ``clk`` edge
-       5 + c and the top's ``clk`` units on edge 8, with which ``in_ready`` rises. The ``pclk``
+       5 + c and the top-level ``clk`` units on edge 8, with which ``in_ready`` rises. The ``pclk``
        side sees the release on the second ``pclk`` edge.
    * - ``presetn`` falls
      - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` fall at once and ``apb_irq`` on the next
@@ -536,11 +537,11 @@ late.
      - The ``pclk`` side leaves reset on the second ``pclk`` edge, and ``apb_irq`` is loaded on
        the third.
 
-In test mode every synchronizer passes its pin straight through, which takes two edges off each
+In test mode each synchronizer passes its pin straight through, which takes two edges off each
 release above.
 
 An APB access whose access phase has begun when ``rst_n`` is asserted is held, performed after
-the release and completed with ``apb_pslverr`` = 0, so its write is in effect after the reset.
+the release and completed with ``apb_pslverr`` = 0. Its write is in effect after the reset.
 An access whose access phase begins while ``rst_n`` is asserted is refused. It completes after
 the release with ``apb_pslverr`` = 1 and read data 0, and its write is not made. Only
 ``presetn`` abandons an access.
@@ -566,7 +567,7 @@ Where requests meet
      - The write waits until the word is released. An assertion in ``win_buffer`` fails on any
        macro write to an unreleased word (finding R2).
    * - Beats of two roles in one partition
-     - Each role's beats are written in arrival order, and neither role waits behind the other.
+     - The beats of each role are written in arrival order, and neither role waits behind the other.
    * - A west beat for a partition with no free slot
      - The top holds it, the beats behind it wait and ``in_ready`` falls. Nothing is lost or
        reordered.
@@ -587,7 +588,7 @@ Where requests meet
      - The order is free. The access is either refused or performed and completed normally. It is
        never performed in part or with other address or data.
    * - ``rst_n`` asserted after an APB access has completed
-     - The reset returns every register to its reset value, so the write does not survive it.
+     - The reset returns all registers to their reset values, and the write does not survive it.
    * - An APB access while ``presetn`` is asserted
      - Not accepted, ``apb_pready`` is low. A master that keeps the access phase up until the
        ``pclk`` side has left reset has it taken then as a new access.
@@ -617,7 +618,7 @@ Where requests meet
    * - A write of IRQ_EN while FRAME_DONE is set, or a clear of FRAME_DONE while IRQ_EN is 1
      - ``apb_irq`` follows 3 or 4 ``pclk`` edges after the write is made on ``clk``, which can be
        after the write has completed.
-   * - Frame done and the frame's last beats on ``out_*``
+   * - Frame done and the last beats of the frame on ``out_*``
      - The order is free. The counts follow the ``blk_*`` transfers, and the last beats can still
        be in the ``out_collect`` pipeline.
    * - ``out_ready`` low

@@ -1,7 +1,7 @@
 Macaw-MFSR memory map
 =====================
 
-Each partition keeps its search window in seven band buffers inside ``win_buffer``. Every buffer
+Each partition keeps its search window in seven band buffers inside ``win_buffer``. Each buffer
 is built from two ``fakeram_256x64`` macros behind the ``sram_256x64`` wrapper, so a partition
 holds 14 macros and the block 112. The top has no macros. The two macros of a buffer share the
 address, chip enable, write enable and clock, and a word is read from both halves in the same
@@ -72,9 +72,9 @@ Buffers
      - ``buffers[5]``
      - 7
 
-The three slots of a reference hold 24 rows, bands b-1, b and b+1 while band b is searched. A
-column pair is the two columns 2p and 2p+1 of the stripe's 496-column window. Stacks are numbered
-west to east.
+The three slots of a reference hold 24 rows, bands b-1, b and b+1 while band b is searched. A column
+pair is the two columns 2p and 2p+1 of the 496-column window of the stripe. Stacks are numbered west
+to east.
 
 Address map
 -----------
@@ -105,7 +105,7 @@ same address.
      - ``[8r +: 8]``
 
 Each macro holds 256 words of 64 bits (16,384 bits), a partition 229,376 bits and the block
-224 KiB. A macro's ``ce_in`` is held low while ``test_mode`` is high.
+224 KiB. The ``ce_in`` of each macro is held low while ``test_mode`` is high.
 
 Withdrawn plan and replacement
 ------------------------------
@@ -152,13 +152,13 @@ read of a whole column pair and the block rate stay as planned.
      - 15,568
 
 A ``fakeram_256x64`` has 139 signal pins and a ``fakeram_256x128`` 267, all on the west edge on
-M4 at a pitch of 0.288 um. The 11 pins that a buffer gains are the second half's address, chip
-enable, write enable and clock.
+M4 at a pitch of 0.288 um. The 11 pins that a buffer gains are the address, chip enable,
+write enable and clock of the second half.
 
 Area cost
 ---------
 
-The figures below are an estimate, computed on the abstract outlines and the floorplan's settings.
+The figures below are an estimate, computed on the abstract outlines and the floorplan settings.
 They are not taken from a second layout, and they leave out taps, wiring and any change in the
 placement of the logic.
 
@@ -174,7 +174,7 @@ placement of the logic.
      - the kit's LEF
    * - ``fakeram_256x128`` outline
      - 16.72 x 84.00 um
-     - the kit's LEF, which matches the plan's stack of 16.72 x 84 um
+     - the kit's LEF, which matches the stack of 16.72 x 84 um in the withdrawn plan
    * - halo around each macro
      - 1.08 um
      - partition settings (``macro_halo``)
@@ -191,19 +191,19 @@ placement of the logic.
      - 56%
      - the specification's target
 
-Two halves together have the outline and the macro area of the withdrawn macro. A stack cannot
-abut its halves, because the upper macro's ``rd_out[0]`` lies 0.048 um above its
-lower edge, within M4 spacing of the lower macro's obstruction. The halves therefore stand one row
+Two halves together have the outline and the macro area of the withdrawn macro. The halves of a
+stack cannot abut, because the ``rd_out[0]`` pin of the upper macro lies 0.048 um above its lower
+edge, within M4 spacing of the obstruction of the lower macro. The halves therefore stand one row
 grid (2.16 um) apart, and each stack is 86.16 um tall against the 84.00 um of the withdrawn macro.
 No row can stand in the gap, which the halos of the two halves fill, and the halos on both sides of
 the stack run along it as well.
 
 The second pin wall of a stack faces the same channel as the first, so it costs channel length
 and no width. Both shapes place their pins at the same pitch, and a channel of 8.1 um would serve
-either of them. The flow's 10.28 um comes from the stack pitch of five M5 strap pitches (27.0 um)
-and would apply to the withdrawn macro too. The channel beside a stack is lengthened by the gap,
-and its rows hold the capture registers and are otherwise kept free for the macro pins and their
-hold buffers, so they are counted as lost to the logic.
+either of them. The 10.28 um of the flow comes from the stack pitch of five M5 strap pitches
+(27.0 um) and would apply to the withdrawn macro too. The channel beside a stack is lengthened by
+the gap. Its rows hold the capture registers and are otherwise kept free for the macro pins and
+their hold buffers, so they are counted as lost to the logic.
 
 .. list-table:: Estimated cost of the replacement
    :header-rows: 1
@@ -242,12 +242,12 @@ hold buffers, so they are counted as lost to the logic.
      - 33,446.5
      - 267,572.2
 
-At the floorplan's 3:2 aspect, with the height rounded to the 2.16 um row grid, that core would be
-about 224.42 x 149.04 um and the die 228.74 x 153.36 um. The outline was fixed at RTL freeze from
+At the 3:2 aspect of the floorplan, with the height rounded to the 2.16 um row grid, that core would
+be about 224.42 x 149.04 um and the die 228.74 x 153.36 um. The outline was fixed at RTL freeze from
 the scan netlist, whose count takes in the macros but not the gaps, so the partition absorbs the
-408.24 um2 inside the frozen outline instead. The logic region under the row of stacks ends
-2.16 um lower over the row's 189.0 um, with the stacks' lower edge at 62.64 um against 64.80 um for
-the withdrawn macro in the same core (floorplan of ``part_route_9``).
+408.24 um2 inside the frozen outline instead. The logic region under the row of stacks ends 2.16 um
+lower over the 189.0 um of the row, with the lower edge of the stacks at 62.64 um against 64.80 um
+for the withdrawn macro in the same core (floorplan of ``part_route_9``).
 
 The change also costs wiring. The 128 read-data bits of a word leave the stack in two groups of
 64, about 44 um apart, and must reach one capture register in the same cycle. The capture
@@ -257,9 +257,9 @@ Placement
 ---------
 
 The stacks stand in a row along the north edge of the partition core, unmirrored (R0), so that
-all pins face west into the stack's own channel. The low half is the lower macro. The stacks of
+all pins face west into the channel of the stack. The low half is the lower macro. The stacks of
 reference 0 lie west, the current buffer in the middle and reference 1 east, each reference above
-its lanes. Rows are cut 1.08 um around every macro.
+its lanes. Rows are cut 1.08 um around each macro.
 
 .. list-table:: Stack positions in ``part_route_9`` (partition coordinates)
    :header-rows: 1
@@ -310,9 +310,9 @@ Macro models
 ------------
 
 The kit gives each shape a typical Liberty view only (0.70 V, 25 C), with a clock-to-output delay
-of 218 ps and 50 ps of setup and hold on every input. The partition's constraints read that view
-at every corner and derate the macro's cell delays by 10% each way, so every timing figure on a
+of 218 ps and 50 ps of setup and hold on each input. The partition constraints read that view
+at all corners and derate the cell delays of the macro by 10% each way, so each timing figure on a
 path into or out of a macro is an estimate. Power analysis counts each macro at 3 mW on top of its
-simulated power, 42 mW per partition. The kit's behavioural model ORs a write into the old word
-and reads X after ``ce_in`` was low, so the testbenches use their own model of the macro
-(``tb/fakeram_256x64.sv``).
+simulated power, 42 mW per partition. The behavioural model of the kit ORs a write into the old
+word and reads X after ``ce_in`` was low, so the testbenches use a model of the macro written for
+the project (``tb/fakeram_256x64.sv``).

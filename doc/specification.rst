@@ -9,10 +9,10 @@ block. Chroma is handled downstream.
 The block is built on the ASAP7 PDK in two levels. The partition ``mfsr_part`` processes one
 480-column stripe of the picture and is placed eight times, stripe k in ``u_part<k>``. The top
 ``mfsr_top`` holds the stripe distributor, the output block collector, the APB register file and
-frame sequencing. Ports and registers are specified in the Macaw-MFSR interface document. The
-block-matching arithmetic follows Hwang, Choi and Choe (see References). A rule that answers a
-finding of the Macaw-MFSR design review names it, for example (finding R4). The buffers and their
-macros are listed in the Macaw-MFSR memory map.
+frame sequencing. The block-matching arithmetic follows the frame rate up-conversion paper listed
+under References. Ports and registers are specified in the Macaw-MFSR interface document, and the
+buffers and their macros are listed in the Macaw-MFSR memory map. A rule that answers a finding of
+the Macaw-MFSR design review is marked with it, as in (finding R4).
 
 Targets
 -------
@@ -83,7 +83,7 @@ Function
 
 The model and the RTL must agree bit for bit on the function below. C is the current frame,
 reference 0 the frame before it (frame role 1) and reference 1 the frame before that (frame role 2).
-R stands for either reference. Pixels are read from the window of the block's stripe, with
+R stands for either reference. Pixels are read from the window of the stripe of the block, with
 local columns and picture rows.
 
 Clamps
@@ -219,11 +219,11 @@ SAD shift (0 to 7) from a register. The output pixel is::
 
 Because acc is at most 255*wsum and wsum*recip[wsum] is at most 65536 + wsum/2, the product stays
 below 255*(65536 + 95), which fits 24 bits, and the rounded quotient stays below 256. The clip to
-255 is part of the function but no reachable input makes it act, so ``fusion_acc`` has no clip. A
-weight sum of 1 needs recip[1] = 65536, which does not fit 16 bits, so ``fusion_acc`` passes acc
-through unscaled for that sum. Also, wsum*recip[wsum] differs from 65536 by at most wsum/2 + 1, so
-a block whose terms all carry the same pixel value v gives O = v. In particular, each output block
-of a frame without valid references equals its base block.
+255 is part of the function, but no reachable input makes it act, and ``fusion_acc`` has no clip.
+recip[1] = 65536 does not fit 16 bits, so ``fusion_acc`` passes acc through unscaled when the
+weight sum is 1. Because wsum*recip[wsum] differs from 65536 by at most wsum/2 + 1, a block whose
+terms all carry the same pixel value v gives O = v. Each output block of a frame without valid
+references therefore equals its base block.
 
 Missing references
 ~~~~~~~~~~~~~~~~~~
@@ -231,7 +231,7 @@ Missing references
 A partition counts frame starts since ``rst_n``, a frame start being the start of band 0 of a frame
 in that partition. In the first frame after reset neither reference is valid, in the second only
 reference 0 is valid, and from the third on both are. An invalid reference is selected out of the
-fusion, so its term and its weight are not added and its buffers are not read. Memory that has not
+fusion. Its term and its weight are not added, and its buffers are not read. Memory that has not
 been written therefore cannot reach an output (finding R5).
 
 Partition
@@ -253,7 +253,7 @@ Partition
      - frame and band state, block waits, candidate schedule, sweep read addresses, lane control,
        merge of lane minima, release events
    * - ``sad_lane``
-     - one per candidate matched per cycle, own window controls and row select, 5x4 reference
+     - one per candidate matched per cycle, local window controls and row select, 5x4 reference
        window, 16 absolute differences, adder tree, running minimum
    * - ``halfpel_interp``
      - side reads, 6x6 integer neighbourhood per reference around the integer best, half-pel
@@ -295,33 +295,31 @@ read in one cycle.
 
 Reference bands rotate through the three slots of their reference in write order, continuing
 across frames. While band b is searched, the slots hold bands b-1, b and b+1, and band b+2 is
-written over band b-1 as that band is released. The n-th current band since reset (counted from
-0) puts pair c at
-ring address (248n + c) mod 256, so band b+1 pair c lands on band b pair c-8 and the ring's 8
-spare words absorb the lead of the current band.
+written over band b-1 as that band is released. The n-th current band since reset (counted
+from 0) puts pair c at ring address (248n + c) mod 256. Band b+1 pair c therefore lands on band b
+pair c-8, and the 8 spare words of the ring absorb the lead of the current band.
 
 Each buffer has a separate address, chip enable and write enable. On each buffer a sweep read has
 priority over a refine or base read, which has priority over a write. A write that meets a read on
-its buffer waits in a holding register in ``win_buffer``, so ``wr_ready`` comes from that register
-and never depends on a read request. A macro's ``ce_in`` is the request gated by ``test_mode``, so
-no macro is accessed while scan shifts. An address is at the macro inputs in cycle t, the macro
-samples it at the end of t, ``rd_out`` is valid in t+1 and is captured at the end of t+1.
-``rd_out`` is used only in the cycle after a read, because the macro's output is undefined
-otherwise.
+its buffer waits in a holding register in ``win_buffer``. ``wr_ready`` comes from that register and
+does not depend on a read request. The ``ce_in`` of a macro is the request gated by ``test_mode``,
+and no macro is accessed during scan shift. An address is at the macro inputs in cycle t, the macro
+samples it at the end of t, ``rd_out`` is valid in t+1 and is captured at the end of t+1. ``rd_out``
+is used only in the cycle after a read, because the macro output is undefined otherwise.
 
-Read data is steered by the kind of read, so refine and base reads never load the sweep's column
-registers. Each reference has two 192-bit column registers, ``column_now`` and ``column_next``,
+Read data is steered by the kind of read, and refine and base reads do not load the column registers
+of the sweep. Each reference has two 192-bit column registers, ``column_now`` and ``column_next``,
 each holding one column of the 24 rows of bands b-1, b and b+1. When a sweep word arrives, its even
 and odd columns are split between them, the column that the lanes take first going to
 ``column_now``. When the lanes take it, ``column_next`` moves into ``column_now``. The lanes select
-rows from ``column_now`` with no column multiplexer in front, and a word is never loaded before the
-lanes have taken its second column (finding R3).
+rows from ``column_now`` with no column multiplexer in front. No word is loaded before the lanes
+have taken the second column of the word ahead of it (finding R3).
 
 ``win_buffer`` also keeps the written counts (``cur_wr_count`` and one count per reference). Each
 counts the pairs written since reset, 248 per band, and is updated at the end of the cycle in which
-the macro write is made, so a read accepted in the next cycle sees the data. A role's words are
-written in arrival order with consecutive sequence numbers, so each count is the fill pointer of its
-role, and every word of that role below it has been written.
+the macro write is made, and a read accepted in the next cycle sees the data. The words of a role
+are written in arrival order with consecutive sequence numbers. Each count is therefore the fill
+pointer of its role, and all words of that role below it have been written.
 
 Release
 ~~~~~~~
@@ -335,18 +333,18 @@ A word may be overwritten only after its last reader has read it (finding R2).
   fuse of (2b+1, j) releases pairs up to 2j+5, and the fuse of (2b+1, 119) releases the whole band.
   Pairs 0 to 3 and 245 to 247 have no reader.
 
-A word may be read only once it has been written for the band that the read names. The west
-stream can pause for any time, so every read waits on the fill pointers and never on a lead of the
+A word may be read only once it has been written for the band that the read names. The west stream
+can pause for any length of time, so each read waits on the fill pointers and not on a lead of the
 input. Before its sweep a block waits until each valid reference has band b+1 written through pair
 min(2j+9, 247) and the current band b is written through pair min(2j+6, 247). The refine reads of a
-block lie in the pairs and bands that its sweep read, so they need no wait of their own, and the
-base reads of band b are covered by the same wait. The fuse of lower block (2b+1, j) waits until
-current band b+1 is written through pair 2j+6. Bands -1 and N and invalid references are not
-awaited. In a one-band frame the block waits for band 0 of each valid reference instead, because no
-earlier band has waited for it. In longer frames this rule (band min(b+1, N-1)) adds no wait. A
-write waits until its word is released.
+block lie in the pairs and bands that its sweep read and need no separate wait, and the base reads
+of band b are covered by the same wait. The fuse of lower block (2b+1, j) waits until current band
+b+1 is written through pair 2j+6. Bands -1 and N and invalid references are not awaited. In a
+one-band frame the block waits for band 0 of each valid reference instead, because no earlier band
+has waited for it. In longer frames this rule (band min(b+1, N-1)) adds no wait. A write waits until
+its word is released.
 
-Assertions check the rules.
+The rules are checked by assertions:
 
 * In ``win_buffer``, a macro write fails when its word is unreleased (finding R2) or is not the next
   word of its role, and the reload of a sweep column register fails before the lanes have taken its
@@ -361,28 +359,30 @@ Search schedule
 ~~~~~~~~~~~~~~~
 
 The 34 rows of candidates (two references, dy from -8 to +8) are divided among the lanes in runs
-that stay within one reference. Each lane scans its rows in snake order, dx from -8 to +8, down
-one row, then dx back to -8, one candidate per cycle, and all lanes move together. A horizontal
-step shifts one new column into the lane's 5x4 window. A down step takes the fifth row that the
-lane loaded from the same columns earlier, so it needs no read. This is the reuse of window pixels
-of Hwang, Choi and Choe, section 3.2, applied to a 4x4 block. A sweep read returns a column pair
-and so serves two steps, and the sweep reads every other cycle.
+that stay within one reference. Each lane scans its rows in snake order (dx from -8 to +8, down one
+row, dx back to -8), one candidate per cycle, and all lanes move together. A horizontal step shifts
+one new column into the lane's 5x4 window. A down step takes the fifth row that the lane loaded from
+the same columns earlier, so it needs no read. This is the reuse of window pixels of the frame rate
+up-conversion paper, section 3.2, applied to a 4x4 block. A sweep read returns a column pair and so
+serves two steps, and the sweep reads every other cycle.
 
-Each absolute difference uses the pre-computation of Hwang, Choi and Choe, section 3.4.1. Both
+Each absolute difference uses the pre-computation of the frame rate up-conversion paper,
+section 3.4.1. Both
 differences, reference minus current and current minus reference, are formed in parallel and a
 comparison selects the positive one. The stage also adds the differences of neighbouring
 columns in pairs, which takes the first level off the adder tree, and the SAD stage adds the
 remaining eight sums.
 
-Each lane registers its own copy of the window controls as one-hot load and move signals and
-computes its own row select, five rows out of the 24 in ``column_now`` with the picture row clamp
-of the first and last band applied. The window stage therefore starts from registers inside the
-lane and not from a register in ``search_ctrl`` that drives every lane.
+Each lane registers a copy of the window controls as one-hot load and move signals and computes
+the row select locally, five rows out of the 24 in ``column_now`` with the picture row clamp of the
+first and last band applied. The window stage therefore starts from registers inside the lane, not
+from one register in ``search_ctrl`` that drives all lanes.
 
 Each lane keeps a running minimum of the key {SAD, rank} and loads a new candidate when its key is
-smaller, as in the minimum unit of Hwang, Choi and Choe, section 3.6. The paper recovers the vector
-from a count of block positions, and here the rank plays that part. Because the rank is in the
-key, the lane minima can be merged in any order. The running-minimum update is a one-cycle loop.
+smaller, as in the minimum unit of the frame rate up-conversion paper, section 3.6. The paper
+recovers the vector from a count of block positions, and here the rank plays that part. Because the
+rank is in the key, the lane minima can be merged in any order. The running-minimum update is a
+one-cycle loop.
 
 .. list-table:: Read-to-minimum pipeline
    :header-rows: 1
@@ -416,14 +416,14 @@ Block pipeline and rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A stripe has 120 x 540 = 64,800 blocks per frame. At 60 frames/s and 1.0 GHz a partition has
-10^9 / (60 x 64,800) = 257 cycles per block. The specification's limit of 180 cycles is 70% of
+10^9 / (60 x 64,800) = 257 cycles per block. The limit of 180 cycles is 70% of
 that, which leaves room for input stalls and gaps between frames.
 
 The search evaluates 289 integer candidates in each reference and the refinement 8 half-pel
-candidates in each, 594 evaluations in all. The 578 integer evaluations alone would take 145
-cycles on four lanes if no lane ever idled. Because a lane's rows stay within one reference, two
-lanes share the 17 rows of a reference as 9 and 8, and the longest lane takes 9 x 17 = 153 cycles.
-With 2 preload reads and the merge of the lane minima, the search stage takes 156 cycles.
+candidates in each, 594 evaluations in all. The 578 integer evaluations alone would take 145 cycles
+on four lanes if no lane ever idled. Because the rows of a lane stay within one reference, two lanes
+share the 17 rows of a reference as 9 and 8, and the longest lane takes 9 x 17 = 153 cycles. With 2
+preload reads and the merge of the lane minima, the search stage takes 156 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ The search, refine and fuse stages and ``blk_out`` hold four consecutive blocks,
 interval is that of the search stage. The refine and fuse figures come from a unit bench of the
 refine side with side reads accepted on half of the cycles, which is not kept in the repository.
 
-A frame begins only when every partition has finished the previous one (see Frame begin), so the
+A frame begins only when all partitions have finished the previous one (see Frame begin), so the
 first block of a frame waits until the last block of the previous frame has left the slowest
 partition. The sustained workload run (``test=workload``, four frames of one band in the
 documented order) measured 156.9 cycles per block over the frames after the first, frame begins
@@ -551,7 +551,7 @@ the slots as in ``desc_slot``, and ``rd_addr`` the pair index or ring address. A
 returns the words of bands b-1, b and b+1 in ``rsp_data`` [127:0], [255:128] and [383:256], and a
 current read returns its word in [127:0]. Words of bands that do not exist are don't-care, and the
 refine side applies the clamps. An invalid reference is not requested. ``rd_ready`` depends only on
-``rd_cur``, ``rd_ref`` and the search's own read requests of the cycle. A reference request is
+``rd_cur``, ``rd_ref`` and the read requests of the search in the same cycle. A reference request is
 refused in a cycle in which the sweep reads that reference, and a current request in the two
 cycles per block in which the search reads the current block. The refine side issues base reads
 ahead of refine reads.
@@ -569,7 +569,7 @@ ring address (``desc_cur_base`` + 248 + p) mod 256.
 ``part_cfg`` keeps a staged copy, written at once by ``cfg_*``, and an active copy, loaded from it
 when the frame begin (``cfg_addr`` 35) arrives. The begin also sets ``frame_open``, which the
 partition's frame start (``frame_start`` from ``search_ctrl``) clears. ``search_ctrl`` starts a
-frame only when ``frame_open`` and ``pipe_idle`` are high, its own last descriptor of the previous
+frame only when ``frame_open`` and ``pipe_idle`` are high, its last descriptor of the previous
 frame has been accepted and that block's ``fuse_done`` has been counted, and pair 0 of the frame's
 first current band has been written. Two assertions check the copy. The one in ``search_ctrl``
 fails if ``frame_open`` is high while a block of the partition is in the search, refine or fuse
@@ -610,8 +610,8 @@ for it, with one pending flag per partition, and a frame likewise with ``stat_fr
 Frame begin
 ~~~~~~~~~~~
 
-Every block of a frame, in all eight stripes, is processed with one configuration. To this end
-``frame_seq`` begins each frame in all partitions with one broadcast, and a partition copies its
+Every block of a frame, in all eight stripes, is processed with one configuration. ``frame_seq``
+therefore begins each frame in all partitions with one broadcast, and a partition copies its
 staged configuration to its active copy only on that broadcast. Frame k (counted from 0 after
 ``rst_n``) begins in the first ``clk`` cycle in which both of these hold:
 
@@ -622,16 +622,11 @@ staged configuration to its active copy only on that broadcast. Frame k (counted
 The broadcast is a ``cfg_*`` transfer to address 35. It waits one cycle if a register write is
 being broadcast, so a write that ``frame_seq`` performs in the cycle of the begin applies to the
 new frame. A partition starts the frame once the broadcast has arrived and pair 0 of its first
-current band has been written. Because the broadcast follows the last block of frame k-1 out of
-every partition, no block of that frame sees the new values, and because all partitions copy on
-the same broadcast, they also agree on the band count and so on where each frame ends.
-
-Seen from the ports, a write whose access has completed before the first start beat of current
-band 0 of frame k is sent applies from frame k at the latest. A write whose access starts after
-FRAMES has reached k and after such a start beat has been accepted applies from frame k+1. A write
-between these bounds applies from frame k or k+1, in all partitions alike. Software that writes the next frame's configuration on the frame-done interrupt
-therefore has it applied from the next frame if the frame store holds that frame's first beats
-back until the writes have completed.
+current band has been written. The broadcast follows the last block of frame k-1 out of all
+partitions, so no block of that frame sees the new values. All partitions copy on the same
+broadcast and therefore agree on the band count and on where each frame ends. The frame from which
+a write applies, as seen from the ports, is given in the Macaw-MFSR interface, section
+Configuration.
 
 ``stripe_dist`` reports each accepted start beat of a current band 0 with its stripe
 (``frame_arrival``, ``frame_arrival_stripe``). ``frame_seq`` keeps for each stripe the number of
@@ -659,51 +654,56 @@ Clocks and resets
      - 100 MHz in both modes
      - south edge of the top, with the APB
 
-The top's clock tree is balanced to the partitions' registers, using the mean register latency
-written beside each partition's timing view, not to their ``clk`` pins (finding R9). Balancing to
-the pins would make the partition registers about 120 ps late at the fast corner and call for hold
-buffering on each input in the spine. The top's tree is described under Top clock tree below.
+The top-level clock tree is balanced to the partition registers, using the mean register latency
+written beside the timing view of the partition, and not to the partition ``clk`` pins (finding R9).
+Balancing to the pins would make the partition registers about 120 ps late at the fast corner and
+call for hold buffering on each input in the spine. The tree is described under Top clock tree
+below.
 
-Each domain's reset enters through one ``reset_sync``, which asserts at once and releases on its
-clock. ``rst_n`` also passes a second ``reset_sync`` on ``pclk`` for the APB side, and one more on
-``clk`` at each stream edge, which gates ``in_ready`` in ``stripe_dist`` and the east outputs in
-``out_collect``. These gates hold the ports low from the moment ``rst_n`` asserts, and the
-registers behind the ports stay in reset until the core reset's last stage releases, so the two
-edge synchronizers may release a cycle apart from the core's. The flops of the five
-``reset_sync`` are the only ones with an asynchronous reset, and in test mode their output
-follows the reset pin. All other registers reset synchronously. Datapath registers have no reset
-where no output can see them before they are written. The partitions receive the synchronized core
-reset through register stages, so that they leave reset no later than the top units that talk to
-them. Inside, a partition registers ``rst_n`` once more.
+The reset of each domain enters through one ``reset_sync``, which asserts at once and releases on
+its clock. ``rst_n`` also passes a second ``reset_sync`` on ``pclk`` for the APB side, and one more
+on ``clk`` at each stream edge, which gates ``in_ready`` in ``stripe_dist`` and the east outputs in
+``out_collect``. These gates hold the ports low from the moment ``rst_n`` asserts, and the registers
+behind the ports stay in reset until the last stage of the core reset releases. The two edge
+synchronizers may therefore release a cycle apart from the core synchronizer. The flops of the five
+``reset_sync`` are the only ones with an asynchronous reset, and in test mode their output follows
+the reset pin. All other registers reset synchronously. Datapath registers have no reset where no
+output can see them before they are written. The partitions receive the synchronized core reset
+through register stages, so that they leave reset no later than the top units that talk to them.
+Inside, a partition registers ``rst_n`` once more.
 
 A reset of one domain alone leaves the other running (finding R6).
 
 * ``rst_n`` resets all ``clk`` registers. The configuration returns to its reset values, the
   status and counters clear, ``in_ready`` and ``out_valid`` are low, and blocks in flight are lost.
-  After release ``stripe_dist`` discards every west beat up to the first frame-start beat (see the
-  Macaw-MFSR interface, section Frame start), so all eight partitions open on the same frame. Each
-  partition also discards the beats of a role until that role's start beat of band 0, and its
-  reference count starts again. All three roles of a partition must open on the same frame,
-  because ``search_ctrl`` compares the reference written counts with the current band count. A
-  stripe whose references opened one frame after its current band would wait for them for good
-  and stop the west stream.
+  After release ``stripe_dist`` discards all west beats up to the first frame-start beat
+  (Macaw-MFSR interface, section Frame start), and all eight partitions open on the same frame.
+  Each partition also discards the beats of a role until the start beat of band 0 of that role,
+  and its reference count starts again. All three roles of a partition must open on the same
+  frame, because ``search_ctrl`` compares the reference written counts with the current band
+  count. A stripe whose references opened one frame after its current band would wait for them
+  indefinitely and stop the west stream.
 
   The ``pclk`` domain carries on, and no APB access completes while ``rst_n`` is asserted. The
-  ``pclk`` side sees the core reset through a ``reset_sync`` of its own on ``pclk``, which asserts
-  with the pin and releases on the second ``pclk`` edge after it, and ``apb_regs`` holds
-  ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` low while it is asserted. An access whose
-  access phase had begun before ``rst_n`` was asserted is held. The ``pclk`` side drops its
-  request, because the reset clears whatever the ``clk`` side has done for it, and requests the
-  access again with the same address and data once its view of the reset is released. The access is
-  so performed after the reset, a second time if the ``clk`` side had already performed it, and
-  completes with ``apb_pslverr`` = 0 at most 10 ``pclk`` cycles (100 ns) after ``rst_n`` is
-  released. That is 8 cycles for the release and one round trip through both synchronizers, and one
-  more for each synchronizer that resolves late. A read returns the value after the reset. An
-  access whose access phase begins while ``rst_n`` is asserted is refused. It is not performed and
-  completes with ``apb_pslverr`` = 1 and read data 0 at most 5 ``pclk`` cycles (50 ns) after the
-  release. This is the only use of ``apb_pslverr``, so a write that completes with
+  ``pclk`` side sees the core reset through a separate ``reset_sync`` on ``pclk``, which asserts
+  with the pin and releases on the second ``pclk`` edge after it. While it is asserted,
+  ``apb_regs`` holds ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` low.
+
+  An access whose access phase had begun before ``rst_n`` was asserted is held. The ``pclk`` side
+  drops its request, because the reset clears whatever the ``clk`` side has done for it, and
+  raises it again with the same address and data once its view of the reset is released. The
+  access is then performed after the reset, a second time if the ``clk`` side had already
+  performed it, and completes with ``apb_pslverr`` = 0 at most 10 ``pclk`` cycles (100 ns) after
+  ``rst_n`` is released. Of these, 8 cycles cover the release and one round trip through both
+  synchronizers, and one more is added for each synchronizer that resolves late. A read returns
+  the value after the reset.
+
+  An access whose access phase begins while ``rst_n`` is asserted is refused. It is not performed
+  and completes with ``apb_pslverr`` = 1 and read data 0 at most 5 ``pclk`` cycles (50 ns) after
+  the release. Because this is the only use of ``apb_pslverr``, a write that completes with
   ``apb_pslverr`` = 0 after ``rst_n`` fell is in effect after the reset, and one that completes
-  with ``apb_pslverr`` = 1 is not. A write that completed before ``rst_n`` fell is undone by the reset.
+  with ``apb_pslverr`` = 1 is not. A write that completed before ``rst_n`` fell is undone by the
+  reset.
 
   After the reset the ``clk`` side waits for the request to fall before it takes a new one,
   since a request that it still sees then was raised before the reset. This is safe because
@@ -711,33 +711,33 @@ A reset of one domain alone leaves the other running (finding R6).
   raises a request no sooner than three ``pclk`` cycles after it.
 * ``presetn`` resets ``apb_regs`` and the ``pclk`` side of ``cfg_cdc`` and changes nothing on
   ``clk``. It is the only reset that abandons an APB access. An access pending at that moment is
-  either performed exactly as issued or not at all, and the master sees no completion for it, so
-  its write may already have taken effect. Its held address and data have no reset, so it
-  cannot be performed with other values. The ``pclk`` side starts no new request until it sees
-  the acknowledge low.
+  either performed exactly as issued or not at all, and the master sees no completion for it. A
+  write may therefore have taken effect. The held address and data of ``cfg_cdc`` have no reset, and
+  the access cannot be performed with other values. The ``pclk`` side starts no new request until it
+  sees the acknowledge low.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 
-The partition's tree is built by OpenROAD's tree builder from LVT buffers (``BUFx4`` to
+The clock tree of the partition is built by the OpenROAD tree builder from LVT buffers (``BUFx4`` to
 ``BUFx12``), with clock wires estimated on M5. The builder clusters the registers into leaves of
 at most 16 sinks within 30 um. With leaves of 20 sinks within 40 um, one clock pin of
-``part_route_7`` reached 60.76 ps at the typical corner, against the sign-off's limit of 60 ps.
+``part_route_7`` reached 60.76 ps at the typical corner, against the sign-off limit of 60 ps.
 Each of the eight clock gates is a sink of ``clk`` with a tree of its own under it. Two
 structures are added by the flow:
 
-* The macros' clock pins are taken off the clock net before the tree is built, because the
+* The clock pins of the macros are taken off the clock net before the tree is built, because the
   builder would give them a separate tree, clocked apart from the registers that read them. Each
   macro then gets a ``BUFx4`` beside its clock pin, fed from the input net of the nearest leaf
   buffer that drives registers, so that it is clocked like the registers of that leaf.
 * Each clock gate gets ``BUFx4`` stages ahead of its clock pin until the mean latency of its
   registers is within 15 ps of that of the free registers (about 320 ps at the slow corner).
 
-A clock gate's own clock pin sits a subtree ahead of its registers, about 180 ps at the slow
-corner, so the gate's enable has that much less time than a register's data input.
+The clock pin of a clock gate sits one subtree ahead of its registers, about 180 ps at the slow
+corner, and the enable of the gate has that much less time than the data input of a register.
 
-The partition's timing views are written one corner at a time, each with the slowest transition
-that the top's trunk of ``top_route_10`` gave a partition's ``clk`` pin at that corner.
+The timing views of the partition are written one corner at a time, each with the slowest
+transition that the trunk of ``top_route_10`` gave a partition ``clk`` pin at that corner.
 
 .. list-table:: Transition at ``clk`` in the partition's views
    :header-rows: 1
@@ -756,43 +756,44 @@ that the top's trunk of ``top_route_10`` gave a partition's ``clk`` pin at that 
      - 47
      - 182.4
 
-Without a transition at ``clk``, every clock-to-output arc and the tree latency of the view came
-out 15.3 ps short at the slow corner (run ``flat_timing_2``). A Liberty view gives only the
-earliest and the latest register (``min_clock_tree_path`` and ``max_clock_tree_path``), so the
-session that writes a view also writes the mean clock arrival at the partition's registers beside
-it (``mfsr_part_<corner>_latency.txt``). The port budgets of both levels count from that mean.
+Without a transition at ``clk``, each clock-to-output arc and the tree latency of the view came out
+15.3 ps short at the slow corner (run ``flat_timing_2``). A Liberty view gives only the earliest and
+the latest register (``min_clock_tree_path`` and ``max_clock_tree_path``). The session that writes a
+view therefore also writes the mean clock arrival at the partition registers beside it
+(``mfsr_part_<corner>_latency.txt``). The port budgets of both levels count from that mean.
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The tree builder, given the whole spine, made leaf clusters up to 270 um long in its 27 um height
-and left 200 ps between the west end and the middle. The top's ``clk`` tree therefore starts with
-a trunk of ``BUFx12`` placed by the flow, a binary tree of equal branches from the middle of the
-spine to eight taps, each under one eighth of the spine. Branches longer than 80 um get repeaters
-at equal spacing, two on each branch of the first level and one on each of the second, and the
-trunk's nets are marked dont-touch once the tree is balanced. The repairs had otherwise buffered
-the long branches unevenly, one buffer more on the west half in ``top_route_15``, where the
-partitions' ``clk`` pins then spread over 75 ps at the slow corner. The tree builder serves each
-tap with LVT buffers, and each partition's ``clk`` pin hangs on the trunk level that stands at the
-middle of its column. The ``pclk`` tree starts after the port buffer and repeater of ``pclk`` (see Placement).
+The top-level ``clk`` tree starts with a trunk of ``BUFx12`` placed by the flow, a binary tree of
+equal branches from the middle of the spine to eight taps, each under one eighth of the spine.
+Given the whole spine, the tree builder made leaf clusters up to 270 um long in its 27 um height
+and left 200 ps between the west end and the middle. Branches longer than 80 um get repeaters at
+equal spacing, two on each branch of the first level and one on each of the second. The nets of
+the trunk are marked dont-touch once the tree is balanced, because the repairs otherwise buffered
+the long branches unevenly. In ``top_route_15`` the west half got one buffer more, and the
+partition ``clk`` pins then spread over 75 ps at the slow corner. The tree builder serves each tap
+with LVT buffers, and the ``clk`` pin of each partition hangs on the trunk level at the middle of
+its column. The ``pclk`` tree starts after the port buffer and repeater of ``pclk`` (see
+Placement).
 
 The tree is balanced in two steps, with ``BUFx4`` delay buffers counted at 25 ps each:
 
 1. Each tap whose registers arrive early gets delay buffers ahead of it, until the mean arrival of
    its registers is within half a buffer of the latest tap's.
-2. The mean arrival of the top's registers is compared with that of the partitions' registers,
+2. The mean arrival of the top-level registers is compared with that of the partition registers,
    which is the arrival at their ``clk`` pins plus the mean register latency of the slow view.
    Whichever side is early is delayed by the same rule.
 
-The balance is computed without the flow's timing derates, since the mean is the midpoint of the
-early and late arrivals. Balanced to the partition's latest register instead
+The balance is computed without the timing derates of the flow, since the mean is the midpoint of
+the early and late arrivals. Balanced to the latest partition register instead
 (``max_clock_tree_path``, 353.5 ps at the slow corner against a mean of 273.1 ps in the views of
-``part_route_7``), the partitions' registers arrived 34.2 ps (fast) and 70.2 ps (slow) ahead of
-the top's when both levels were timed flat. Every port budget of the top moved by as much, because
-the reference register of the budgets is then taken over both levels (run ``flat_timing_2``).
-Balanced to the mean, with the symmetric trunk, the top's registers arrived 15.7 ps (slow) and
-5.0 ps (fast) after the partitions' registers (``top_route_16`` and ``part_route_10``, run
-``flat_timing_3``).
+``part_route_7``), the partitions' registers arrived 34.2 ps (fast) and 70.2 ps (slow) ahead of the
+top-level registers when both levels were timed flat. All port budgets of the top moved by as much,
+because the reference register of the budgets is then taken over both levels (run
+``flat_timing_2``). Balanced to the mean, with the symmetric trunk, the top-level registers arrived
+15.7 ps (slow) and 5.0 ps (fast) after the partition registers (``top_route_16`` and
+``part_route_10``, run ``flat_timing_3``).
 
 Scan and clock gating
 ---------------------
@@ -807,40 +808,40 @@ No chain mixes clocks or ends on the first stage of a synchronizer. In the RTL t
 ``scan_out`` low and the top ties ``scan_out[36:32]`` low, so all ``scan_out`` bits are 0 until
 scan insertion.
 
-The top's chains are stitched by location at global placement and stitched again along the clock
-tree once it is built. The tree is walked from its root, and the scan flops of each clock net form
-a group, followed by the subtrees below it in order of their mean x, so that the leaves of one
-branch come before those of the next. The ``clk`` flops are cut in that order into four runs of
-equal length, west to east. Chains 32 and 33 leave on the west edge and run east to west, and
-chains 34 and 35 leave on the east edge and run west to east, so that each chain ends at the end
-of its run nearer its ports, since only ``scan_out`` has a functional budget. The one link between
-the two halves of the trunk then falls in chain 33. Buffers that fed only the old links are
-removed, and the nets are repaired again.
+The top-level chains are stitched by location at global placement and stitched again along the clock
+tree once it is built. The tree is walked from its root, and the scan flops of each clock net form a
+group, followed by the subtrees below it in order of their mean x, so that the leaves of one branch
+come before those of the next. The ``clk`` flops are cut in that order into four runs of equal
+length, west to east. Chains 32 and 33 leave on the west edge and run east to west, and chains 34
+and 35 leave on the east edge and run west to east, so that each chain ends at the end of its run
+nearer its ports, since only ``scan_out`` has a functional budget. The one link between the two
+halves of the trunk then falls in chain 33. Buffers that fed only the old links are removed, and the
+nets are repaired again.
 
-Stitched by location, 16 links crossed between two taps of the trunk, and one of them, between
-the two halves, missed hold by 17.3 ps at sign-off (run ``top_route_10``). Counted on that run's
-clock tree database, the new order takes the 3,456 links across leaf nets from 2,569 to 194, and
-across taps from 16 to 7 (run ``top_route_12``). Chain 33 ends where the walk cuts it, about
-350 um from the west edge, and ``scan_out[33]`` missed setup by 9.0 ps at sign-off (run
-``top_route_14``). ``make scan-shift-top`` passed on the final netlist of that run.
+Stitched by location, 16 links crossed between two taps of the trunk, and one of them, between the
+two halves, missed hold by 17.3 ps at sign-off (run ``top_route_10``). Counted on the clock tree
+database of that run, the new order takes the 3,456 links across leaf nets from 2,569 to 194, and
+across taps from 16 to 7 (run ``top_route_12``). Chain 33 ends where the walk cuts it, about 350 um
+from the west edge, and ``scan_out[33]`` missed setup by 9.0 ps at sign-off (run ``top_route_14``).
+``make scan-shift-top`` passed on the final netlist of that run.
 
 In the ``shift`` mode both clocks run at 100 MHz with ``test_mode`` and ``scan_en`` high.
 ``test_mode`` holds the ``ce_in`` of all macros low, so shifting neither reads nor writes a macro.
 
-In the ``func`` mode the top's constraints declare the paths from ``scan_in`` false. ``scan_en``
-is held low there, and an SDFH flop loads SI only with SE high, so nothing that enters at a scan
+In the ``func`` mode the top-level constraints declare the paths from ``scan_in`` false. Without
+the exception, the 500 ps outside the top port and the 470 ps inside the partition would leave
+nothing for the 300 to 370 um of spine wire to the partitions of columns 1 and 2. ``scan_en`` is
+held low in ``func``, and an SDFH flop loads SI only with SE high, so nothing that enters at a scan
 input is captured. ``make scan-in-paths`` proves the structure this rests on from both final
-netlists: each scan input reaches only SI pins of scan flops (or a partition's ``scan_in``,
+netlists. Each scan input reaches only SI pins of scan flops (or the ``scan_in`` of a partition,
 followed inside), through buffers and inverters alone, and the SE pin of each of those flops is
-driven from ``scan_en`` without inversion. Without the exception, the 500 ps outside the top's
-port and the 470 ps inside the partition would leave nothing for the 300 to 370 um of spine
-wire to the partitions of columns 1 and 2.
+driven from ``scan_en`` without inversion.
 
-The top's flow times both modes with one set of constraints: the functional constraints, then
-``constraints/mfsr_top.flow.sdc``. That file leaves ``scan_en`` and ``test_mode`` free and restores
-hold from the scan inputs, so that hold repair covers every shift path, also the one from a scan
-input to the first flop of a chain. Setup from the scan inputs stays false there, because shift
-gives it 10 ns.
+The top-level flow times both modes with one set of constraints, the functional constraints followed
+by ``constraints/mfsr_top.flow.sdc``. That file leaves ``scan_en`` and ``test_mode`` free and
+restores hold from the scan inputs, so that hold repair covers all shift paths, including the one
+from a scan input to the first flop of a chain. Setup from the scan inputs stays false there,
+because shift gives it 10 ns.
 
 Clock gates are instantiated through ``clock_gate`` (``ICGx1_ASAP7_75t_R``), one in each
 ``sad_lane``, ``halfpel_interp``, ``refine_sad``, ``fusion_acc`` and ``blk_out``, which makes 8 per
@@ -852,28 +853,28 @@ Verification
 ------------
 
 The top-level testbench (``tb/mfsr_tb.sv``) drives the west stream as the frame store would,
-reassembles the east stream by ``out_tag`` and compares the CRC-32 of every output block with the
+reassembles the east stream by ``out_tag`` and compares the CRC-32 of each output block with the
 reference model's, taken from a case file in ``tests/cases`` that ``model/gen_cases.py`` writes.
 It fails on a duplicate or unexpected tag, on a broken stream or APB rule, and when no beat moves
 on ``in_*`` or ``out_*`` for 40,000 cycles. The partition bench (``tests/unit``) does the same for
 one stripe at the ``px_*`` and ``blk_*`` ports.
 
-The directed runs bind ``tb/window_read_check.sv`` into every partition. It follows the ``px_*``
+The directed runs bind ``tb/window_read_check.sv`` into each partition. It follows the ``px_*``
 beats by the input rules of the interface, numbering the bands of each role from that role's first
-band 0 after ``rst_n``, and keeps for every macro word the band and pair last written there. Each
+band 0 after ``rst_n``, and keeps for each macro word the band and pair last written there. Each
 macro write must be the next beat of its role, with its data. Each read must find the word that its
 block needs: the current band b for the search and the base, band b+1 for the base of a lower
 block, and reference bands b-1 to b+1 where they exist. The check is shown to fail by
 ``make directed-bad``, which holds the block and fuse waits open.
 
-They also bind ``tb/lane_clock_check.sv`` into every lane. A lane's gated clock must not rise
+They also bind ``tb/lane_clock_check.sv`` into each lane. The gated clock of a lane must not rise
 after four cycles with no candidate and no window move, outside shift. The check is shown to fail
 by ``make directed-bad``, which holds one lane's clock-gate enable high. The unit runs include an
 induction proof (``tests/unit/stream_row.ys``) that the fuse stream's row and pair are 0 whenever
 the fuse stage is not streaming, which ``stream-proof-bad`` shows to fail on a stream that stops
 one pair early.
 
-The top's bench leaves two mutants alive, and no test at the ports can catch them. A lane's
+Two mutants survive the top-level bench, and no test at the ports can catch them. A lane's
 clock-gate enable held at 1 only reloads pipeline registers that are written again before they are
 read, so it costs power alone. The inverted ``stream_row`` case match of ``halfpel_interp``
 differs only where the row is not 0 outside streaming, which the proof above rules out. The lane
@@ -948,17 +949,17 @@ Floorplan
 
 The partition is about 3:2, with its long edge on the spine and all ports on that edge. Its size
 follows from 56% utilization, counted as standard cells, taps and macros over the core area of the
-scan netlist, with fill and decap left out. The flow removes the synthesis buffers and swaps every
-flop for its scan twin before it sizes the core. The outline was fixed at RTL freeze (see RTL
-freeze below) and is held in the flow's settings, so a later netlist that would size the core
+scan netlist, with fill and decap left out. The flow removes the synthesis buffers and swaps each
+flop for its scan equivalent before it sizes the core. The outline was fixed at RTL freeze (see RTL
+freeze below) and is held in the flow settings, so a later netlist that would size the core
 differently is reported and the outline stays.
 
-.. list-table:: Outline, plan and ``part_place_4``
+.. list-table:: Outline, unit-list estimate and ``part_place_4``
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Plan
+     - Unit-list estimate
      - ``part_place_4``
    * - partition cells
      - 28,000 to 34,000
@@ -976,9 +977,9 @@ differently is reported and the outline stays.
      - 4 x 200 + 3 x 10 = 830 um
      - 4 x 227.07 + 3 x 10 = 938.3 um
 
-The core of ``part_place_4`` is (8,291.7 + 9,831.4 + 197.1) / 0.56 = 32,715 um2 of standard cells,
-macros and taps. Its height is a whole number of 8-row steps (2.16 um), its width a whole number of
-sites, and a 2.16 um margin surrounds it.
+The core of ``part_place_4`` is (8,291.7 + 9,831.4 + 197.1) / 0.56 = 32,715 um2, from the area of
+its standard cells, macros and taps. Its height is a whole number of 8-row steps (2.16 um), its
+width a whole number of sites, and a 2.16 um margin surrounds it.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1031,8 +1032,8 @@ The outlines below stay as they were fixed.
      - 919.566 x 333.720 um, 306,877.6 um2
      - 915.246 x 329.400 um, 301,482.0 um2
 
-The partition's core holds its scan netlist at 55.98% utilization (standard cells, taps and
-macros), and its die is 1.50:1. The top's core holds the eight partitions in two rows of four
+The partition core holds its scan netlist at 55.98% utilization (standard cells, taps and
+macros), and its die is 1.50:1. The core of the top holds the eight partitions in two rows of four
 with 2.322 um between neighbours, and a spine of 27.0 um between the rows for the top's own
 cells.
 
@@ -1040,16 +1041,16 @@ Size
 ~~~~
 
 The planned size of the partition is corrected to 64,874 cells, the count that synthesis gives at
-``CANDIDATES`` = 4 (``part_route_7``). The first estimate of about 26,000 cells left out most of
-the causes listed below. The top's own planned size stays about 12,000 cells, and it synthesizes
-to 14,778 (``top_route_10``). The size limits are set at twice each level's estimate (52,000 and
-24,000 cells), because synthesis settings alone move a count by half. Nothing is added to reach a
-size, and no function is left out.
+``CANDIDATES`` = 4 (``part_route_7``). The first estimate of about 26,000 cells left out most of the
+causes listed below. The planned size of the top itself stays about 12,000 cells, and it synthesizes
+to 14,778 (``top_route_10``). The size limits are set at twice the estimate of each level (52,000
+and 24,000 cells), because synthesis settings alone move a count by half. Nothing is added to reach
+a size, and no function is left out.
 
 The first synthesis of the partition (``part_synth_1``) gave 77,861 cells. The sizing synthesis,
-which runs yosys with the flow's settings once for each ``CANDIDATES`` setting, gave 64,914 cells at
-4, 69,942 at 5 and 74,683 at 6 (``part_sizing_1``, commit 9d5e609). Setting 4 is the nearest to the plan. Its cells
-per module, from ``scripts/module_cells.py``, are:
+which runs yosys with the flow settings once for each ``CANDIDATES`` setting, gave 64,914 cells at
+4, 69,942 at 5 and 74,683 at 6 (``part_sizing_1``, commit 9d5e609). Setting 4 is the nearest to
+the estimates. Its cells per module, from ``scripts/module_cells.py``, are listed below.
 
 .. list-table:: Partition cells per module, sizing synthesis at ``CANDIDATES`` = 4
    :header-rows: 1
@@ -1126,36 +1127,39 @@ per module, from ``scripts/module_cells.py``, are:
      - 8,735
      - 17,697.4
 
-The count stays above the plan for four reasons. ``win_buffer`` holds four 192-bit column registers
-and the 384-bit side read response. Each lane has its own window controls and a five-of-24 row
-select in front of its window, which took the lane windows off the worst paths of
-``part_place_3``. The refine side keeps a 6x6 neighbourhood per reference and selects patch rows
-from it. The fusion is
-pipelined with one adder of at most 24 bits per stage.
+The count stays above both estimates for four reasons:
 
-Synthesis maps every unpacked array to flops, one word at a time, before the memory passes of
-yosys, which would first widen the arrays and rename their words. Every flop so keeps its array
-name and index, and the sign-off's register check pairs it with the right RTL register. With this
-step the partition synthesizes to 65,545 cells with 8,666 flops (run ``part_route_9``).
+* ``win_buffer`` holds four 192-bit column registers and the 384-bit side read response.
+* Each lane has local window controls and a five-of-24 row select in front of its window, which
+  took the lane windows off the worst paths of ``part_place_3``.
+* The refine side keeps a 6x6 neighbourhood per reference and selects patch rows from it.
+* The fusion is pipelined with one adder of at most 24 bits per stage.
+
+Synthesis maps each unpacked array to flops, one word at a time, before the memory passes of yosys,
+which would first widen the arrays and rename their words. Each flop thus keeps its array name and
+index, and the register check of the sign-off pairs it with the right RTL register. With this step
+the partition synthesizes to 65,545 cells with 8,666 flops (run ``part_route_9``).
 
 Placement
 ~~~~~~~~~
 
-The fourteen macros stand in seven stacks of two along the north edge of the core, unmirrored
-(R0) so that their pins face west, each with a 10.28 um channel on its west side. The stacks and
-their order are given in the Macaw-MFSR memory map. The row of stacks is flush with the north edge
-of the core and lies within half a strap pitch of its centre. The stack pitch (27.0 um) is five
-pitches of the M5 power straps, and the row is set so that a pair of VSS and VDD straps stands
-about 1.3 um inside each end of a channel's rows. A channel of 8.1 um, which the pins alone would
-need, left some row ends 5 um from the nearest via stack of their rail, and a clock buffer at such
-an end dropped 0.98% of the supply in ``part_route_3``; with the straps at the channels' ends the
-partition of ``part_route_7`` dropped 0.32% on VDD and 0.57% on VSS in its sign-off run. The two halves of a stack stand 2.16 um (one row grid) apart, because
-the upper macro's ``rd_out[0]`` pin lies 0.048 um above its lower edge, within M4 spacing of the
-lower macro's obstruction. The flops loaded from one stack's read data alone, with the gates in
-front of them, are held in a window of that stack's channel halfway between the read-data pins of
-the two halves, so both halves reach them over equal wires. The rest of each channel carries a soft
-blockage, and the other logic is left to the placer. Each reference's stacks lie together, so that
-its lanes can be placed below them.
+The fourteen macros stand in seven stacks of two along the north edge of the core, unmirrored (R0)
+so that their pins face west, each with a 10.28 um channel on its west side. The stacks and their
+order are given in the Macaw-MFSR memory map. The row of stacks is flush with the north edge of the
+core and lies within half a strap pitch of its centre. The stack pitch (27.0 um) is five pitches of
+the M5 power straps, and the row is set so that a pair of VSS and VDD straps stands about 1.3 um
+inside each end of the rows of a channel. A channel of 8.1 um, which the pins alone would need, left
+some row ends 5 um from the nearest via stack of their rail, and a clock buffer at such an end
+dropped 0.98% of the supply in ``part_route_3``. With the straps at the ends of the channels, the
+partition of ``part_route_7`` dropped 0.32% on VDD and 0.57% on VSS in its sign-off run.
+
+The two halves of a stack stand 2.16 um (one row grid) apart, because the ``rd_out[0]`` pin of the
+upper macro lies 0.048 um above its lower edge, within M4 spacing of the obstruction of the lower
+macro. The flops loaded only from the read data of one stack, with the gates in front of them, are
+held in a region of the channel of that stack, halfway between the read-data pins of the two
+halves, so that both halves reach them over equal wires. The rest of each channel carries a soft
+blockage, and the other logic is left to the placer. The stacks of each reference lie together, so
+that its lanes can be placed below them.
 
 All signal pins are on the south edge, which faces the spine, on M5 with at least four tracks
 between pins. From west to east they are grouped in the order in which the spine meets them.
@@ -1187,51 +1191,52 @@ A partition has 328 ports (170 inputs and 158 outputs).
 
 The top places partitions 0 to 3 west to east above the spine and 4 to 7 below it, mirrored about
 the x axis so that their ports face the spine. Channels between partitions are at most 10 um. The
-spine holds all the top's logic apart from the buffers of the south inputs, with ``in_*`` on the
+spine holds all top-level logic apart from the buffers of the south inputs, with ``in_*`` on the
 west edge, ``out_*`` on the east edge and ``apb_*`` on the south edge, whose wires cross the lower
 row on M7.
 
-Routing sets the spine's height. At any cut between two columns the spine carries the stripe
+Routing sets the height of the spine. At any cut between two columns the spine carries the stripe
 pipeline (144 wires), the block collection (150 wires), about 60 configuration and status wires
 and about 30 credit, request and grant wires, about 390 tracks in all. Where a column's pin
 groups meet it, the wires from the px and blk pins of both partitions turn into the registers
 between them, about 150 more, so the spine needs about 540 horizontal tracks. M4 and M6 give
 20.8 and 15.6 tracks per um, of which about 60% can be used beside vias and straps, so the spine
-is 540 / 21.8 = 24.8 um, rounded up to 100 rows (27.0 um). The top's own cells (about 3,000 um2
-with scan, repair and the tree) would need only 3.3 um over the 915 um of the spine.
+is 540 / 21.8 = 24.8 um, rounded up to 100 rows (27.0 um). The cells of the top itself (about
+3,000 um2 with scan, repair and the tree) would need only 3.3 um over the 915 um of the spine.
 
 The column pitch of 229.392 um is a multiple of 0.432 um (an M5 track and a placement site), so
 every partition pin lands on an M5 track of the top, and the channel between neighbours is
-2.322 um. The scan inputs of the partition chains and the scan ports of the top's ``clk`` chains
-sit on the west and east edges inside the spine rather than on the south edge, because from
+2.322 um. The scan inputs of the partition chains and the scan ports of the top-level ``clk``
+chains sit on the west and east edges inside the spine rather than on the south edge, because from
 there a scan input would cross the lower row on M7 unbuffered. So do the scan outputs of the
 outer columns. The scan outputs of the two middle columns leave by the south edge, straight
-below the scan pins of their lower partition, a crossing of about 150 um on M7 driven by a buffer
-in the spine: along the spine their wires ran 320 to 380 um to the west or east edge, and
-``scan_out[8]`` missed setup by 107.6 ps at global route (run ``top_route_8``), 301 ps of its
-path in the spine's buffers after 613 ps from the partition's clock pin.
+below the scan pins of their lower partition, in a crossing of about 150 um on M7 driven by a
+buffer in the spine. Routed along the spine to the west or east edge, their wires ran 320 to
+380 um, and ``scan_out[8]`` missed setup by 107.6 ps at global route (run ``top_route_8``), with
+301 ps of its path in the spine buffers after 613 ps from the partition clock pin.
 
-No buffer can stand on a crossing of the lower row, so the port buffer of every south output (52
-of them) is sized up to ``BUFx12f`` after placement and its net is held from every later repair.
+No buffer can stand on a crossing of the lower row, so the port buffer of each of the 52 south
+outputs is sized up to ``BUFx12f`` after placement, and its net is excluded from all later
+repairs.
 Left to the repairs, each such net met the 100 um wire limit with one more buffer at the spine
 end, nine in a row ahead of ``scan_out[16]``, which then missed setup by 6.3 ps at sign-off (run
 ``top_route_13``).
 
 The APB, ``pclk``, ``presetn``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in[36]`` are on the
-south edge. Every south input that drives logic (28 of them) has its pin around the foot of the
+south edge. Each of the 28 south inputs that drive logic has its pin around the foot of the
 channel between ``u_part5`` and ``u_part6``, in a region centred on the channel that allows 4 M7
 tracks (0.512 um) a pin (452.8 to 462.8 um in run ``top_route_13``). It enters through a ``BUFx4f``
 at the foot of that channel and a ``BUFx4f`` repeater halfway up it. The floorplan adds two blocks
 of rows in the channel for them, each of seven rows with four buffers, which keep two sites clear of
 each partition and are filled where the buffers leave sites free, so that no other cell is legalized
-there. The top's M7 straps miss the channel, so each supply net feeds the rows through an M3 strap
-over the endcaps, from the foot to the spine's rails. Driven by the port across the lower row, three
-south inputs broke the slew limit once routed (worst 337.5 ps, run ``top_route_10``). Buffered, the
-port drives 18 to 24 ps into its buffer at global route, the crossing reaches the repeater with at
-most 75 ps, and the net on into the spine at most 113 ps (run ``top_route_13``).
+there. The M7 straps of the top miss the channel, so each supply net feeds the rows through an M3
+strap over the endcaps, from the foot to the rails of the spine. Driven by the port across the lower
+row, three south inputs broke the slew limit once routed (worst 337.5 ps, run ``top_route_10``).
+Buffered, the port drives 18 to 24 ps into its buffer at global route, the crossing reaches the
+repeater with at most 75 ps, and the net on into the spine at most 113 ps (run ``top_route_13``).
 
 The other south pins, the outputs and the inputs that drive nothing (the low address bits and the
-write data above bit 8), span 0.42 to 0.48 of the die's width (386.2 to 441.4 um), over
+write data above bit 8), span 0.42 to 0.48 of the die width (386.2 to 441.4 um), over
 ``u_part5`` and 17 um clear of the channel. With the span at 0.44 to 0.52, the unbuffered inputs
 whose pins lay within 12 um east of the channel climbed it on lower layers and eight broke the
 slew limit at global route (run ``top_route_9``), while pins over a partition go straight up on
@@ -1287,7 +1292,7 @@ and the minimum delay outside is 0 throughout.
      - 3,000
      - 6,970
 
-``test_mode`` and ``scan_en`` are held low in ``func`` and high in ``shift``. The top's ports
+``test_mode`` and ``scan_en`` are held low in ``func`` and high in ``shift``. The top-level ports
 have these external delays: 450 ps on ``in_*``, 400 ps on ``out_*``, 4.5 ns on ``apb_*`` and
 500 ps on other ports in ``func``, and 3.0 ns on all ports in ``shift``.
 
@@ -1301,11 +1306,11 @@ inside a partition and 2.2% in the top (finding R10), because the drops of the t
 the macro row of a partition draws about 2.6 W/mm2. Each macro counts 3 mW at full load on top of
 its simulated power, 42 mW per partition.
 
-The top's rows stop one row (0.27 um) short of the partitions. The M1 and M2 rails lie centred
-on the rows' edges, and the partitions' obstructions reach their spine edges, so rails at the
-spine's outer edges would overlap them. The rows of the south inputs' buffers in the channel
+The rows of the top stop one row (0.27 um) short of the partitions, because the M1 and M2 rails
+lie centred on the row edges and the partition obstructions reach their spine edges. Rails at the
+outer edges of the spine would overlap them. The rows of the south inputs' buffers in the channel
 between ``u_part5`` and ``u_part6`` keep two sites clear of each partition instead, and take their
-supply through an M3 strap of each net from the spine's rails (see Placement). The bump sites
+supply through an M3 strap of each net from the rails of the spine (see Placement). The bump sites
 alternate between VDD and VSS on a 21.6 um grid, so that the sites of one net are 43.2 um apart.
 Each site is fed at three heights on every M9 strap of its net under its 16 um pad, and a point
 beyond the end of a strap is left out.
@@ -1339,14 +1344,14 @@ beyond the end of a strap is left out.
 Static drop of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top's share of the drop is the drop from the bumps to the partitions' M6 pins, since the
-partition's own analysis feeds its pins along their whole length. A partition draws 106.97 mW
-under the sustained workload, 152.8 mA at the 0.7 V of the typical corner at which the drop is
-analysed. Its current enters the pins from the M5 straps, and 132.8 mA of it enters the 17 pins
-over the macro stacks, which stand along the partition's far edge, the edge of the die in both
-rows. Those pins draw 6.5 uA/um2 and the busiest of them 9.63 mA. The kit gives 0.38 ohm/sq on
-M6, 0.401 ohm/sq on M7 to M9 and 8.2 ohm for a V6 cut. The worst spot of the top is on a pin over
-the macro stacks next to the die's edge:
+The share of the top is the drop from the bumps to the M6 pins of the partitions, since the analysis
+of the partition itself feeds its pins along their whole length. A partition draws 106.97 mW under
+the sustained workload, 152.8 mA at the 0.7 V of the typical corner at which the drop is analysed.
+Its current enters the pins from the M5 straps, and 132.8 mA of it enters the 17 pins over the macro
+stacks, which stand along the partition's far edge, the edge of the die in both rows. Those pins
+draw 6.5 uA/um2 and the busiest of them 9.63 mA. The kit gives 0.38 ohm/sq on M6, 0.401 ohm/sq on M7
+to M9 and 8.2 ohm for a V6 cut. The worst spot of the top is on a pin over the macro stacks next to
+the die's edge:
 
 .. list-table:: Drop from the bumps to the busiest partition pin
    :header-rows: 1
@@ -1380,19 +1385,20 @@ the macro stacks next to the die's edge:
      - 7.8 mV (1.11%)
 
 Away from the die's edges the same terms give 5.0 mV (0.72%) over the macro stacks and 3.2 mV
-(0.46%) at the partition's mean density. Since the two bump terms grow with the square of the bump
-pitch, the top stays inside its 2.2% (15.4 mV) with the bumps of one net up to about 62 um apart.
-The sum with the partition's own drop (0.32% on VDD, 0.57% on VSS) is at most 1.7% of the 3%.
+(0.46%) at the mean density of the partition. Since the two bump terms grow with the square of the
+bump pitch, the top stays inside its 2.2% (15.4 mV) with the bumps of one net up to about 62 um
+apart. The sum with the drop inside the partition (0.32% on VDD, 0.57% on VSS) is at most 1.7% of
+the 3%.
 
-The sign-off's drop analysis (OpenROAD's ``analyze_power_grid``) loads a hardened block as one
-current source at the block's centre, tied through 1 mOhm to the middle of each of its supply pin
-shapes. The partition's 152.8 mA thus enters at the middle of its 28 pins on each net, 5.46 mA a
-pin, and runs 5.2 to 5.6 um along the 0.288 um pin to the two nearest M7 straps (6.9 and 7.4 ohm
-in parallel). That gives 19.4 mV on M6 and 3.7 mV in a V6 array, and the mesh adds about 10 mV
-under the 152.8 mA that those two straps take from one line down the partition's middle, 32.6 mV
-in all. On the floorplan's grid, rebuilt and loaded with the partitions alone, the analysis read
-4.65% on VDD as built, 4.49% with a bump site added over each partition's middle, 3.61% with the
-M7 straps doubled to one every 5.4 um on each net, and 3.42% with both. The figure follows from
+The drop analysis of the sign-off (``analyze_power_grid`` in OpenROAD) loads a hardened block as one
+current source at the centre of the block, tied through 1 mOhm to the middle of each of its supply
+pin shapes. The 152.8 mA of the partition thus enters at the middle of its 28 pins on each net, 5.46
+mA a pin, and runs 5.2 to 5.6 um along the 0.288 um pin to the two nearest M7 straps (6.9 and 7.4
+ohm in parallel). That gives 19.4 mV on M6 and 3.7 mV in a V6 array, and the mesh adds about 10 mV
+under the 152.8 mA that those two straps take from one line down the middle of the partition, 32.6
+mV in all. On the grid of the floorplan, rebuilt and loaded with the partitions alone, the analysis
+read 4.65% on VDD as built, 4.49% with a bump site added over each partition's middle, 3.61% with
+the M7 straps doubled to one every 5.4 um on each net, and 3.42% with both. The figure follows from
 the single feed point, not from the grid.
 
 .. list-table:: Static drop of the top (``top_route_10``)
@@ -1416,57 +1422,60 @@ the single feed point, not from the grid.
      - 1.11%, 7.8 mV
 
 The second and third rows come from ``analyze_power_grid`` on the routed top of ``top_route_10``
-with the sign-off's resistances, instance power and bump sites. Each partition pin is made a plain
-M6 stripe with small loads on it, the partition itself is left unconnected, and the loads draw
-either the partition's current spread evenly at a 2.7 um step (a single run outside the flow) or
-the current of each of the 1,176 M5 to M6 via arrays in the partition's own sign-off analysis.
-The second way is ``make top-ir`` (``scripts/top_ir.tcl``), which stands in for the sign-off's
-``ir`` check. It analyses both nets on the top's final database and fails when either drop
-exceeds 2.2% or when an input is missing or cannot be read, and ``make top-ir-bad`` sees it fail
-with the partition currents four times over (4.59% on VDD, 3.07% on VSS). With the partition's
-own currents the worst spot is next to the die's edge over the macro stacks (VDD at 892.8,
-318.4 um in ``u_part3``, VSS at 528.2, 323.4 um in ``u_part2``), and the top's own cells drop at
-most 4.5 mV.
+with the resistances, instance power and bump sites of the sign-off. Each partition pin is made a
+plain M6 stripe with small loads on it, the partition itself is left unconnected, and the loads draw
+either the partition current spread evenly at a 2.7 um step (a single run outside the flow) or the
+current of each of the 1,176 M5 to M6 via arrays in the sign-off analysis of the partition. The
+second way is ``make top-ir`` (``scripts/top_ir.tcl``), which stands in for the ``ir`` check of the
+sign-off. It analyses both nets on the final database of the top and fails when either drop exceeds
+2.2% or when an input is missing or cannot be read, and ``make top-ir-bad`` sees it fail with the
+partition currents four times over (4.59% on VDD, 3.07% on VSS). With the currents of the partition
+analysis the worst spot is next to the die's edge over the macro stacks (VDD at 892.8, 318.4 um in
+``u_part3``, VSS at 528.2, 323.4 um in ``u_part2``), and the cells of the top itself drop at most
+4.5 mV.
 
 Routing
 ~~~~~~~
 
-Global route holds back 15% of every partition layer, and at the top 65% of M2, 50% of M3 and
-15% above, where the top's few cells leave room. With the top's derating the partition's global route
-had not cleared its overflow after 19 extra passes, and with 25% on every layer the capture
-windows kept about 170 overflows.
+Global route holds back 15% of each partition layer, and at the top 65% of M2, 50% of M3 and 15%
+above, where the few cells of the top leave room. With the derating of the top, the global route of
+the partition had not cleared its overflow after 19 extra passes, and with 25% on every layer the
+capture windows kept about 170 overflows.
 
-The partition's global route also holds back 50% of M2, 35% of M3 and 40% of M4 in the read band,
+The global route of the partition also holds back 50% of M2, 35% of M3 and 40% of M4 in the read
+band,
 22 um high under the macro row and as wide as the row of stacks. The read data of the six reference
 stacks runs along this band from their channels to the read multiplexers under the middle of the
 row. In the routed ``part_route_7`` M4 carried 75 to 85% of its tracks there and M2 45 to 53%,
 while the global route reported no overflow, and the last router violations of ``part_route_5`` to
 ``part_route_8`` lay on M2 and M3 among those multiplexers. The band applies to the first global
 route and to the incremental one of the second repair. In ``part_route_9`` the band held 1,440
-violations after the detailed route's second pass, against 4,853 in ``part_route_7``, and the
-route converged to none in 17 passes. The band stops 1 um short of the macros, because reaching their lower edge it made the global router
-count 14.2 million tracks of M3 where there are 1.13 million.
+violations after the second pass of the detailed route, against 4,853 in ``part_route_7``, and the
+route converged to none in 17 passes. The band stops 1 um short of the macros, because when it
+reached their lower edge the global router counted 14.2 million tracks of M3 where there are
+1.13 million.
 
 The repairs of both levels work to a fanout limit of 24 and a slew target of 280 ps, inside the
-sign-off's limit of 320 ps, unless stated otherwise below, and their margins come on top. Without a
-fanout limit a placement buffer (``BUFx10``) drove 84 sinks in the partition of ``part_route_7``
-and 144 in the top of ``top_route_10``, and the sign-off read up to 323.7 ps and 367.1 ps on their
-nets. The top's placement, clock tree and global-route repairs work to 250 ps (see the end of this
+sign-off limit of 320 ps, unless stated otherwise below, and their margins come on top. Without a
+fanout limit a placement buffer (``BUFx10``) drove 84 sinks in the partition of ``part_route_7`` and
+144 in the top of ``top_route_10``, and the sign-off read up to 323.7 ps and 367.1 ps on their nets.
+The placement, clock tree and global-route repairs of the top work to 250 ps (see the end of this
 section).
 
 Timing is repaired twice on the global route, because the hold buffers of the first round and their
-legalization open new misses. The partition's global-route repair keeps 20 ps of setup margin, 30%
-of slew margin and 20% of capacitance margin, because on the first routed partition the long nets
-of fanout buffers gained up to 90 ps of wire delay once extracted, and with 20% of slew margin 13
-pins still broke the limit. The partition's repairs buffer wires longer than 120 um. A limit of
-60 um put the buffers of the long read-data nets beside the macro pins, filled the stack channels'
-rows to 91%, and detailed route did not converge there.
+legalization open new misses. The global-route repair of the partition keeps 20 ps of setup margin,
+30% of slew margin and 20% of capacitance margin, because on the first routed partition the long
+nets of fanout buffers gained up to 90 ps of wire delay once extracted, and with 20% of slew margin
+13 pins still broke the limit. The repairs of the partition buffer wires longer than 120 um. A limit
+of 60 um put the buffers of the long read-data nets beside the macro pins, filled the stack
+channels' rows to 91%, and detailed route did not converge there.
 
-Detailed route writes its violations after every pass. The partition's route has no pass bound,
+Detailed route writes its violations after each pass. The route of the partition has no pass
+bound,
 because it must converge to no violation. With the read band held open it did so in 17 passes, in
 1 h 15 min at a peak of 27.3 GB (run ``part_route_9``), where ``part_route_7`` stopped after its
 eight passes with 74 violations. From the ninth pass on the router works on guide tiles nearly on
-one thread, so a route that is not converging by then is stopped by hand. The top's route stops
+one thread, so a route that is not converging by then should be stopped. The route of the top stops
 after eight passes, because in ``top_route_6`` it reached one violation in pass 6 and kept it
 through pass 18. ``ROUTE_END_ITER`` sets another bound at either level. Stage ``5_3_eco`` passes
 the partition's route on with the violations that it leaves. Run with ``ROUTE_ECO=1``, it removes
@@ -1474,59 +1483,62 @@ the wires of those nets and routes them again on the routed database. In ``part_
 first pass of that reroute covered the whole partition and took 39 violations to 651, so it is not
 run by default.
 
-The routed partition is then extracted in a session of its own (extraction drops the router's
-patches from the database it works on). Every clock pin over 80 ps of slew at the slow corner
-moves to the nearest leaf buffer of its own tree, if that leaf is less than half as far away as its
-own, and the changed nets are routed again on the routed database (stage ``5_4_clock``). In
-``part_route_9`` one leaf drove 13 registers beside it and three across the first macro stack,
-21 um away, which read 92.3 ps at the typical corner, and a swap of the leaf to SLVT did not reach
-them. Pins up to 80 ps are left to the leaf swaps of the route repair. Moved at 66 ps, three bits
-of a counter in ``halfpel_interp`` missed hold by 5.5 ps against the bits left on their old leaf.
-The detailed router can stop on a pin without an access point (DRT-1231) on a net that the change
-did not touch. The stage then writes the pin to ``5_4_access_pins.txt``, and make runs it again
-with that pin's net unrouted as well, at most three times. A second ``detailed_route`` in the same
+The routed partition is then extracted in a separate session, because extraction drops the patches
+of the router from the database it works on. Each clock pin over 80 ps of slew at the slow corner
+moves to the nearest leaf buffer of its tree, if that leaf is less than half as far away as its
+present one, and the changed nets are routed again on the routed database (stage ``5_4_clock``). In
+``part_route_9`` one leaf drove 13 registers beside it and three across the first macro stack, 21 um
+away, which read 92.3 ps at the typical corner, and a swap of the leaf to SLVT did not reach them.
+Pins up to 80 ps are left to the leaf swaps of the route repair. Moved at 66 ps, three bits of a
+counter in ``halfpel_interp`` missed hold by 5.5 ps against the bits left on their old leaf. The
+detailed router can stop on a pin without an access point (DRT-1231) on a net that the change did
+not touch. The stage then writes the pin to ``5_4_access_pins.txt``, and make runs it again with
+that pin's net unrouted as well, at most three times. A second ``detailed_route`` in the same
 session started from 39,785 violations, so the stage is run anew. In ``part_route_10`` the stage
 moved three pins and its route converged to no violation in 24 min at a peak of 31.9 GB.
 
-The database is extracted again, and setup is repaired on those parasitics by threshold swaps
-alone, to a margin of 10 ps. The driver of every pin over 300 ps of slew is swapped to the
-next faster threshold. The leaf buffer of every clock pin over 66 ps at the slow corner is swapped
-once to the next faster threshold, ahead of the hold repair, because the swap moves the clock
-arrival of its sinks. A limit of 66 ps at the slow corner stands for about 54 ps at the typical
-corner, where the sign-off's limit is 60 ps. For each endpoint below 5 ps of hold at the fast
-corner, the first cell back from the endpoint with 20 ps of setup to spare is swapped to the next
-slower threshold, unless it was swapped for slew. The margins of 10 ps and 5 ps cover the flow's
-extraction, which read setup 0.2 ps and hold 1.7 ps better than the sign-off's. In
-``part_route_9`` 11 clock pins were over 66 ps and four leaf buffers went to SLVT, and the final
-stage read setup +10.6 ps and hold +4.4 ps.
+The database is extracted again, and setup is repaired on those parasitics by threshold swaps alone,
+to a margin of 10 ps. The driver of each pin over 300 ps of slew is swapped to the next faster
+threshold. The leaf buffer of each clock pin over 66 ps at the slow corner is swapped once to the
+next faster threshold, ahead of the hold repair, because the swap moves the clock arrival of its
+sinks. A limit of 66 ps at the slow corner stands for about 54 ps at the typical corner, where the
+sign-off limit is 60 ps. For each endpoint below 5 ps of hold at the fast corner, the first cell
+back from the endpoint with 20 ps of setup to spare is swapped to the next slower threshold, unless
+it was swapped for slew. The margins of 10 ps and 5 ps cover the extraction of the flow, which read
+setup 0.2 ps and hold 1.7 ps better than that of the sign-off. In ``part_route_9`` 11 clock pins
+were over 66 ps and four leaf buffers went to SLVT, and the final stage read setup +10.6 ps and hold
++4.4 ps.
 
 The three threshold flavours of a cell share one layout, so no wire changes, and the repair fails
 if any cell changes its outline or any net its pins. The swaps are written to a list and applied to
-the routed database in a session of its own (``5_5_swaps.txt`` and stage ``5_5_repair``), which reads no libraries, since
-in the repair's session the router's callbacks took the wires of the swapped cells' nets. That
+the routed database in a separate session (``5_5_swaps.txt`` and stage ``5_5_repair``), which
+reads no libraries, since in the repair session the callbacks of the router took the wires of the
+nets of the swapped cells. That
 session fails if any net is left without wires. A repair that also sized and buffered stopped in
 its reroute with DRT-1231, a pin beside a moved cell left without an access point.
 
-The top's routed database first gets hold buffers (stage ``5_3_hold``), because the skew between
-the two halves of the trunk changed sign between runs and between the global route's estimate and
-the extracted route. The one scan link between the halves read +4.9 ps on the extracted route of
-``top_route_13`` and -9.3 ps on that of ``top_route_14``. The route is extracted in a session of
-its own, and every endpoint below 10 ps of hold at the slow or fast corner gets ``BUFx2`` cells in
-front of its pin, as many as its worst corner needs at about 12 ps each at the fast corner. Paths
-out of the partitions get 20 ps instead, because flat timing read them 9.7 ps worse than the
-partition's fast view did (``u_stripe_dist.credit_return[18]``, run ``flat_timing_2``). A
+The routed database of the top first gets hold buffers (stage ``5_3_hold``), because the skew
+between the two halves of the trunk changed sign between runs and between the estimate of the
+global route and the extracted route. The one scan link between the halves read +4.9 ps on the
+extracted route of ``top_route_13`` and -9.3 ps on that of ``top_route_14``. The route is extracted
+in a separate session, and each endpoint below 10 ps of hold at the slow or fast corner gets
+``BUFx2`` cells in front of its pin, as many as its worst corner needs at about 12 ps each at the
+fast corner. The 10 ps leave room for the threshold swaps that follow, which speed up setup paths.
+Paths out of the partitions get 20 ps instead, because flat timing read them 9.7 ps worse than the
+fast view of the partition did (``u_stripe_dist.credit_return[18]``, run ``flat_timing_2``). A
 buffer costs about twice that at the slow corner, so the chain is cut short where setup would fall
-below 20 ps. The new buffers alone are legalized, the nets that lost their endpoint pin are routed
-again whole, as are the nets of the main route's last violations, and the detailed router routes
-the changes in at most eight passes. A pin without an access point is handled as in the
-partition's stage ``5_4_clock``. In ``top_route_15`` one M3 spacing beside a supply via stack, on
-a scan-enable net, stayed from pass 6 of the main route to the sign-off. The 10 ps leave
-room for the threshold swaps that follow, which speed up setup paths.
+below 20 ps.
 
-The top's database is then extracted again and repaired by threshold swaps as the partition's is
-(``5_4_swaps.txt`` and stage ``5_4_repair``), timed on the partition's final views, to a setup
-margin of 20 ps and a hold target of 5 ps, with no clock-pin swap. The setup margin covers the
-output port budgets, which the sign-off read 12 to 19 ps tighter than the flow in
+The new buffers alone are legalized, and the nets that lost their endpoint pin are routed again
+whole. The nets of the last violations of the main route are routed again as well, because in
+``top_route_15`` one M3 spacing beside a supply via stack, on a scan-enable net, stayed from pass 6
+of the main route to the sign-off. The detailed router routes the changes in at most eight passes,
+and a pin without an access point is handled as in stage ``5_4_clock`` of the partition.
+
+The database of the top is then extracted again and repaired by threshold swaps like that of the
+partition (``5_4_swaps.txt`` and stage ``5_4_repair``), timed on the final views of the partition,
+to a setup margin of 20 ps and a hold target of 5 ps, with no clock-pin swap. The setup margin
+covers the output port budgets, which the sign-off read 12 to 19 ps tighter than the flow in
 ``top_route_14``. The first two runs below repaired setup to a margin of 5 ps and hold to 0 ps.
 
 .. list-table:: Routed stages of the top
@@ -1566,35 +1578,36 @@ output port budgets, which the sign-off read 12 to 19 ps tighter than the flow i
      - 1 (M3 spacing)
      - 0
 
-The partition's abstract covers the whole die on each layer that it occupies (M1 to M6), so the
-abstract written ahead of detailed routing equals the routed one and the top can be laid out on
-it. Bloated to the shapes alone, the obstructions grew into the partition's margins once it was
-routed.
+The abstract of the partition covers the whole die on each layer that it occupies (M1 to M6), so
+the abstract written ahead of detailed routing equals the routed one and the top can be laid out
+on it. Bloated to the shapes alone, the obstructions grew into the margins of the partition once
+it was routed.
 
-The top's nets are repaired on placement parasitics ahead of its global route. On global-route
+The nets of the top are repaired on placement parasitics ahead of its global route. On global-route
 parasitics each repair step legalized the whole top and rerouted it incrementally, and the stage
 had not ended after two hours.
 
-The top's repairs work to margins taken from ``top_route_2`` and its sign-off. Hold between the
-top's registers is repaired to 30 ps, since the worst hold at the fast corner fell by 15.8 ps from
-the global route to sign-off and flat timing read 12.5 ps less again. Paths from the input ports
-and into scan inputs are repaired to 10 ps. An input port path has 400 to 450 ps outside the top,
-so every picosecond of hold delay at the fast corner costs it about two of setup at the slow corner,
-and with 30 ps nearly every scan link would take a hold buffer, while the scan links met
+The repairs of the top work to margins taken from ``top_route_2`` and its sign-off. Hold between
+top-level registers is repaired to 30 ps, since the worst hold at the fast corner fell by 15.8 ps
+from the global route to sign-off and flat timing read 12.5 ps less again. Paths from the input
+ports and into scan inputs are repaired to 10 ps. An input port path has 400 to 450 ps outside the
+top, so each picosecond of hold delay at the fast corner costs it about two of setup at the slow
+corner, and with 30 ps nearly every scan link would take a hold buffer, while the scan links met
 sign-off with 10 ps. Slew is repaired to 40% under the target and capacitance to 20% under its
 limit, since on the final database of ``top_route_2`` the long spine nets carried 1.25 to 1.6 times
 the slew of the placement estimate once extracted. Wires are buffered at 100 um at most, apart from
 the held nets of the south outputs.
 
-The top's placement, clock tree and global-route repairs work to a slew target of 250 ps with the
-fanout limit of 24. With the library's 320 ps alone and no fanout limit, the placement repair of
-``top_route_10`` left one ``BUFx10`` on the C pins of 144 ``OA211x2`` over 29 by 12 um. With these
-limits no pin was over 250 ps after the global-route repair of ``top_route_13``. The route repair
-keeps the 280 ps of every repair.
+The placement, clock tree and global-route repairs of the top work to a slew target of 250 ps with
+the fanout limit of 24. With the 320 ps of the library alone and no fanout limit, the placement
+repair of ``top_route_10`` left one ``BUFx10`` on the C pins of 144 ``OA211x2`` over 29 by 12 um.
+With these limits no pin was over 250 ps after the global-route repair of ``top_route_13``. The
+route repair keeps the common target of 280 ps.
 
 References
 ----------
 
 Hwang, Choi and Choe, "Frame Rate Up-Conversion Technique Using Hardware-Efficient Motion Estimator
-Architecture for Motion Blur Reduction of TFT-LCD". Section 3.2 gives the reuse of window pixels,
-section 3.4.1 the pre-computed absolute difference, and section 3.6 the minimum SAD unit.
+Architecture for Motion Blur Reduction of TFT-LCD", cited here as the frame rate up-conversion
+paper. Section 3.2 gives the reuse of window pixels, section 3.4.1 the pre-computed absolute
+difference, and section 3.6 the minimum SAD unit.
