@@ -101,8 +101,9 @@ with input gaps and four-band frames under east stalls.
      - Registers reset synchronously from ``reset_sync``, whose two flops stay out of the chains
        and whose output follows the reset pin in test mode.
      - Scan shift simulation through each chain with alternating and walking-one patterns
-       (``make scan-shift-part``: all 8 partition chains on the netlist after global-route
-       repair; the top's 37 chains wait for its routed netlist).
+       (``make scan-shift-part`` and ``make scan-shift-top``: the 8 partition chains and the 37
+       top-level chains unload what was loaded on the routed netlists of ``part_route_10`` and
+       ``top_route_16``).
    * - R8
      - The listed units need about 6,700 flops and 28,000 to 34,000 cells, about 5,000 um2 of
        standard cells, which is 59% to 62% in 192 by 128 um. A fuse at 8 pixels per cycle would
@@ -123,8 +124,9 @@ with input gaps and four-band frames under east stalls.
      - Flat hold timing at the slow and fast corners on ``px_*`` and ``cfg_*``, and the hold buffer
        count after the top-level clock tree. In ``top_route_1`` the top-level registers arrive at
        952.3 ps against 960.6 ps for the partitions' registers, and hold into the partitions is
-       +276.4 ps slow and +114.5 ps fast at global route. Flat timing waits for both routed
-       netlists.
+       +276.4 ps slow and +114.5 ps fast at global route. On the routed netlists
+       (``flat_timing_3``) flat timing passes in both modes at both corners, with hold at +4.5 ps
+       inside a partition at the fast corner.
    * - R10
      - The macro row of a partition draws about 2.6 W/mm2. Scaled from an ASAP7 figure of 1.3% at
        1.6 W/mm2 with bumps 50 um apart, the top reads about 2.1% over the macros against a share
@@ -133,7 +135,10 @@ with input gaps and four-band frames under east stalls.
      - The limit is shared as 0.8% in a partition and 2.2% in the top, and bump sites are at most
        45 um apart over the partitions.
      - The sign-off IR analysis at both levels with the real bump map (bump sites of each rail
-       43.2 um apart in ``top_route_1``; the analysis waits for both routed levels).
+       43.2 um apart in ``top_route_1``). On the routed levels (``signoff_5``) the partition
+       drops 0.39% on VDD. The sign-off analysis of the top, which feeds the current of each
+       partition in at one node, reads 4.74%, and ``make top-ir``, which feeds it at the pins
+       of the partition, reads 1.85%.
    * - R11
      - Blocks (30, upper) and (30, lower) of band 100 in stripe 3 carried the same tag.
      - moderate
@@ -195,10 +200,10 @@ and the design was changed where the test failed.
      - ``test=reset_pending`` failed with 30 lost writes and 16 completions during the reset, and
        passes now.
 
-Synthesis and placement have been run (``part_synth_1``, ``part_place_1`` to ``part_place_3``).
-The partition still synthesizes to about 2.5 times the size in R8 and above its cell limit, as
-the Macaw-MFSR specification gives under Size. The scan shift simulation, flat timing, the clock
-tree, the IR analysis and the four-state simulation have not been run.
+Every test and run named above has been run on the routed layouts (``signoff_5``,
+``flat_timing_3``). The partition synthesizes to about twice the cell count in R8, as the
+Macaw-MFSR specification gives under Size, and the static drop of the top stays open in the
+sign-off analysis for the reason given under R10.
 
 Kit facts
 ---------

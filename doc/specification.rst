@@ -449,9 +449,9 @@ refine side with side reads accepted on half of the cycles, which is not kept in
 
 A frame begins only when all partitions have finished the previous one (see Frame begin), so the
 first block of a frame waits until the last block of the previous frame has left the slowest
-partition. The sustained workload run (``test=workload``, four frames of one band in the
-documented order) measured 156.9 cycles per block over the frames after the first, frame begins
-included, which puts the cost of a frame begin at about 215 cycles. That figure, not this
+partition. The sustained workload run (``test=workload``, five frames of one band in the
+documented order) measured 156.9 cycles per block over the frames between the first and the
+last, frame begins included, which puts the cost of a frame begin at about 215 cycles. That figure, not this
 derivation, is held to the limit of 180 cycles.
 
 On each buffer the sweep uses 2 preload reads and 8 reads per row of candidates, 74 reads in 156
@@ -942,7 +942,7 @@ clock check reports the first, and the sign-off bench may not reach inside the d
 
 Sign-off runs the first seven top-level tests, and ``make ci`` the unit runs. The directed runs
 are started with ``make directed`` (all of them), ``make directed-NAME`` (one top-level test) or
-``make -C tests/unit directed``. They stay out of ``make ci`` until the design passes them.
+``make -C tests/unit directed``. ``make ci`` runs them too.
 
 Floorplan
 ---------
