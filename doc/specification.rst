@@ -1470,18 +1470,19 @@ nets of fanout buffers gained up to 90 ps of wire delay once extracted, and with
 of 60 um put the buffers of the long read-data nets beside the macro pins, filled the stack
 channels' rows to 91%, and detailed route did not converge there.
 
-Detailed route writes its violations after each pass. The route of the partition has no pass
-bound,
-because it must converge to no violation. With the read band held open it did so in 17 passes, in
-1 h 15 min at a peak of 27.3 GB (run ``part_route_9``), where ``part_route_7`` stopped after its
-eight passes with 74 violations. From the ninth pass on the router works on guide tiles nearly on
-one thread, so a route that is not converging by then should be stopped. The route of the top stops
-after eight passes, because in ``top_route_6`` it reached one violation in pass 6 and kept it
-through pass 18. ``ROUTE_END_ITER`` sets another bound at either level. Stage ``5_3_eco`` passes
-the partition's route on with the violations that it leaves. Run with ``ROUTE_ECO=1``, it removes
-the wires of those nets and routes them again on the routed database. In ``part_route_6`` the
-first pass of that reroute covered the whole partition and took 39 violations to 651, so it is not
-run by default.
+Detailed route writes its violations after each pass. With the read band held open the route of
+the partition converged to no violation in 17 passes, in 1 h 15 min at a peak of 27.3 GB (run
+``part_route_9``), where ``part_route_7`` stopped after its eight passes with 74 violations. A
+clean rebuild of the same flow (``release_1``) differed from ``part_route_9`` by one mirrored cell
+after the clock tree, and its route held one end-of-line pair on M2 from about pass 40 on, at
+8 minutes a pass on one thread. The route of the partition therefore stops after 40 passes, and
+stage ``5_3_eco`` removes the wires of the nets of any violation left, gives them new guides by an
+incremental global route and routes them again in a session of its own, with no pass bound. In
+``part_route_6`` a reroute without new guides took 39 violations to 651. A pin without an access
+point stops that reroute (DRT-1231), and make then runs the stage again with the pin's net
+unrouted too, as for the clock ECO. The route of the top stops after eight passes, because in
+``top_route_6`` it reached one violation in pass 6 and kept it through pass 18, and its hold ECO
+routes the nets of what is left. ``ROUTE_END_ITER`` sets another bound at either level.
 
 The routed partition is then extracted in a separate session, because extraction drops the patches
 of the router from the database it works on. Each clock pin over 80 ps of slew at the slow corner

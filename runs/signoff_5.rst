@@ -46,8 +46,12 @@ mfsr_part:clocks: remove the row"); the row was removed and the run repeated.
    * - power, ir
      - 108.84 mW; drop 0.39% on VDD and 0.36% on VSS against 0.8%
 
-The worst clock pin is now one that the clock ECO leaves to the leaf swaps, 2.6 ps inside the
-limit. The three pins that failed in ``signoff_4`` moved to ``clkbuf_leaf_61_clk_regs``.
+The worst clock pin is now one that the clock ECO leaves to the leaf swaps, 2.6 ps inside the limit.
+The three pins that failed in ``signoff_4`` moved to ``clkbuf_leaf_61_clk_regs``.
+
+The mutants check notes that the design's own bench alone, the one that binds at a release, catches
+83.3% of all drawn mutants (25 of 30, against 85%) and 95.0% of the control mutants. The partition's
+extra bench catches mutants 9 and 18. This run was not a release run.
 
 Top
 ---

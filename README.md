@@ -22,8 +22,11 @@ The partition is signed off: `signoff` gives SIGNOFF PASS for `mfsr_part` on `pa
 The top is not: `signoff` gives SIGNOFF OPEN for `mfsr_top` on `top_route_16`, with 29 checks
 passed and only `ir` open, under a `tool:` row of `signoff/pending` (see Known misses). Both runs
 are recorded in `runs/signoff_5.rst`, and every project check passes on the same layouts. Release
-1.0 has not been made: the release run from a clean checkout (`make signoff`, then
-`make handoff`) is still to be run.
+1.0 has not been made. The first release run, `make signoff` from a clean checkout of commit
+96896e4 (`runs/release_1.rst`), rebuilt a partition that differs from `part_route_10` from the
+clock tree on, and its detailed route held one end-of-line pair on M2 from about pass 40 on, so it
+was stopped. The flow now bounds that route at 40 passes and routes the nets of what is left again
+in a stage of its own (commit 72f8e24). The release run from that commit has not ended.
 
 ## Targets and results
 
@@ -81,6 +84,10 @@ module and its causes. Nothing is padded and no function is cut.
   (`ar` found no object files for the archive); run again unchanged, it passed.
 * Four APB read-data outputs leave their drivers at up to 404 ps of path delay in flat timing and
   up to 375.8 ps of slew in `top_route_15`; the sign-off does not judge a port's slew.
+* A `signoff run --release` of the partition would fail its mutants: at a release the bar binds on
+  the design's own bench alone, which catches 25 of the partition's 30 mutants (83.3% against
+  85%), while the partition's extra bench catches two more (`runs/signoff_5.rst`). It was not run,
+  because the top is not signed off.
 * Neither sign-off run was given `--record`, so `runs/signoff.csv` still holds the figures of
   `runs/signoff_4.rst`.
 
