@@ -72,10 +72,14 @@ the clock ECO must still be clean, and the sign-off's routing check judges the f
 before. A route that converges early, as in ``part_route_9``, ends before the bound and the stage
 passes it on unchanged.
 
-The stage was tried on the route of ``part_route_7`` (74 violations on 60 nets), on 6 threads,
-beside the next release run. Result: see below.
+The stage was tried on the route of ``part_route_7`` (74 violations on 60 nets, in the read band
+that ``part_route_9`` later held open), on 6 threads, beside the next release run. Its first pass
+covered the whole partition and read 1,582 violations, and the following passes read 491, 382,
+181, 144, 107, 60, 31 and 29. It had not ended when this record was written, so whether it
+converges there is not known. That route is a harder case than the single pair above.
 
-Release run 2 was started from a clone of commit 72f8e24 at 19:31 UTC.
+Release run 2 was started from a clone of commit 72f8e24 at 19:31 UTC. It had reached the
+partition's main route when this record was written.
 
 What was not run
 ----------------
