@@ -52,7 +52,9 @@
       "+test=motion",
       "+test=pan +seed=1",
       "+test=ties",
-      "+test=discard"
+      "+test=discard",
+      "+test=order",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

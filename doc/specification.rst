@@ -904,6 +904,15 @@ clock check reports the first, and the sign-off bench may not reach inside the d
    * - ``test=discard``
      - beats before band 0, role 3 beats, beats after pair 247
      - every block, reset release in test mode
+   * - ``test=order``
+     - whole current band first, then both references, three two-band frames moving by (-3, 5)
+       pixels a frame, so that the older reference of frame 2 lies beyond the search range
+     - every block, including half-pel vectors of band 1 that take the top rows of the window
+   * - ``test=test_mode``
+     - a still picture of three bands, ``test_mode`` high while the references of band 0 of
+       frame 1 are sent inverted, once every stripe has finished frame 0
+     - every block of frame 1 from the words written in frame 0, so no word sent in test mode
+       reached a macro
    * - ``test=pause``
      - ``in_valid`` low for 3,000 cycles at pair columns 60 and 190 of every band step, four
        bands, three frames
@@ -940,8 +949,9 @@ clock check reports the first, and the sign-off bench may not reach inside the d
      - ``px_valid`` low for 3,000 cycles at the positions of ``pause`` and ``pause_late``
      - as ``pause``, for one partition
 
-Sign-off runs the first seven top-level tests, and ``make ci`` the unit runs. The directed runs
-are started with ``make directed`` (all of them), ``make directed-NAME`` (one top-level test) or
+Sign-off of the top runs the first seven top-level tests, and sign-off of the partition the first
+nine, up to ``test=test_mode``. ``make ci`` runs the unit runs. The directed runs are started with
+``make directed`` (all of them), ``make directed-NAME`` (one top-level test) or
 ``make -C tests/unit directed``. ``make ci`` runs them too.
 
 Floorplan

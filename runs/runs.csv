@@ -78,3 +78,4 @@ part_route_10 sign-off,mfsr_part,whole sign-off (SIGNOFF PASS),65500,75582,61.06
 top_route_16 sign-off,mfsr_top,whole sign-off (SIGNOFF OPEN; ir under its tool row),14778,20697,92.12,24.0,0.0,10.2,0,0,306878,signoff_5.rst
 flat_timing_3,both,make flat-timing on part_route_10 and top_route_16 (pass),,,,11.0,0.0,4.5,,,,flat_timing_3.rst
 release_1,mfsr_part,detailed route stopped at pass 49 (clean rebuild of commit 96896e4),65500,,,,,,,4,34333,release_1.rst
+mutants_4,mfsr_part,mutants (top-level bench alone 27 of 30),,,,,,,,,,mutants_4.rst

@@ -196,6 +196,8 @@ module mfsr_tb;
   bit store_running = 0;
   int beats_sent = 0;
   int in_pair = 0;
+  int test_mode_frame = -1;
+  int test_mode_holds = 0;
 
   // both resets fall just after time 0, before the first clock edge. A model of an
   // asynchronous reset acts on the falling edge, and one that is low from time 0 left the
@@ -562,6 +564,8 @@ module mfsr_tb;
 
     in_valid = 1;
     in_data = window_word(picture, frame - role, stripe, band, pair);
+    if (test_mode)
+      in_data = ~in_data;
     in_tag = {pair == 0, 2'(role), 3'(stripe), 9'(band)};
     in_pair = pair;
     accepted = 0;
@@ -607,6 +611,28 @@ module mfsr_tb;
       end
   endtask
 
+  // test_mode high for the references of band 0 of a frame, sent inverted. The macros must ignore
+  // them, so the blocks of that frame come from the words written one frame earlier
+  localparam int TEST_MODE_DRAIN = 1000;
+
+  task automatic enter_test_mode(int frame);
+    in_valid = 0;
+    while (least_frame() < frame)
+      @(negedge clk);
+    test_mode = 1;
+    test_mode_holds++;
+    $display("test_mode raised at cycle %0d, once every stripe has finished frame %0d", cycle, frame - 1);
+  endtask
+
+  // the last beats still cross the spine and the partition input queues after in_ready took them
+  task automatic leave_test_mode();
+    in_valid = 0;
+    repeat (TEST_MODE_DRAIN)
+      @(negedge clk);
+    test_mode = 0;
+    $display("test_mode lowered at cycle %0d", cycle);
+  endtask
+
   // documented order: reference pair c-8 travels beside current pair c
   task automatic frame_store(int frames, bit current_first);
     int bands;
@@ -616,6 +642,8 @@ module mfsr_tb;
     @(negedge clk);
     for (int frame = 0; frame < frames && !store_abort; frame++) begin
       for (int step = -2; step <= bands - 2 && !store_abort; step++) begin
+        if (frame == test_mode_frame && step == -2)
+          enter_test_mode(frame);
         if (current_first) begin
           for (int pair = 0; pair < 248 && step + 1 >= 0; pair++)
             send_current(frame, step + 1, pair);
@@ -634,6 +662,8 @@ module mfsr_tb;
         end
         if (junk_beats)
           send_overrun(step + 1, step + 2);
+        if (test_mode)
+          leave_test_mode();
       end
     end
     in_valid = 0;
@@ -805,6 +835,16 @@ module mfsr_tb;
             listed++;
           end
     end
+  endfunction
+
+  function automatic int least_frame();
+    int least;
+
+    least = stripe_frame[0];
+    for (int stripe = 1; stripe < 8; stripe++)
+      if (stripe_frame[stripe] < least)
+        least = stripe_frame[stripe];
+    return least;
   endfunction
 
   function automatic int least_blocks();
@@ -1028,6 +1068,17 @@ module mfsr_tb;
     start_video(frames_to_run, current_first);
     finish_video();
     check_frame_registers(1);
+  endtask
+
+  // the words dropped in test mode must equal those the buffers hold, so the picture stands still and
+  // every band of the last frame returns to the reference slot it had in the frame before
+  task automatic test_mode_test();
+    if (picture.motion_y != 0 || picture.motion_x != 0 || picture.bands % 3 != 0 || frames_to_run < 2)
+      fatal($sformatf("case %s cannot hold test_mode in frame %0d", case_name, frames_to_run - 1));
+    test_mode_frame = frames_to_run - 1;
+    video_test(0);
+    if (test_mode_holds != 1)
+      fail($sformatf("test_mode was raised %0d times, expected once", test_mode_holds));
   endtask
 
   // east stalls in the last frame
@@ -1651,11 +1702,15 @@ module mfsr_tb;
     case (test_name)
       "workload": case_name = "workload3";
       "reset_core": case_name = "edges";
-      "reset_apb", "order": case_name = "order1";
+      "reset_apb": case_name = "order1";
+      // in frame 2 the older reference lies (-6, 10) away, beyond the search range, so some vectors
+      // of band 1 end half a pixel higher and take the top rows of the window
+      "order": case_name = "short";
       "motion": case_name = "motioncfg1";
       "pan": case_name = "pan1";
       "ties": case_name = "ties1";
       "discard": case_name = "unity1";
+      "test_mode": case_name = "still";
       "pause": case_name = "pan";
       "pause_late": case_name = "motion";
       "cfg_seam", "bands_seam": case_name = "seam";
@@ -1668,7 +1723,7 @@ module mfsr_tb;
     case (test_name)
       "workload": frames_to_run = case_frames;
       "reset_core", "reset_apb", "reset_pending": frames_to_run = 1;
-      "pause", "pause_late", "cfg_seam", "bands_seam", "reset_start": frames_to_run = case_frames;
+      "order", "pause", "pause_late", "cfg_seam", "bands_seam", "reset_start": frames_to_run = case_frames;
       default: frames_to_run = 2;
     endcase
     void'($value$plusargs("frames=%d", frames_to_run));
@@ -1681,11 +1736,12 @@ module mfsr_tb;
       "workload": $display("run workload: %0d frames of %0d bands in the documented order, configuration B written inside frame %0d, no east back-pressure until %0d east stalls of %0d cycles in the last frame; every block against the model with configuration B from frame %0d, stream rules, frame-done interrupts, cycles per block over the frames between the first and the last", frames_to_run, picture.bands, switch_frame - 1, EAST_STALLS, EAST_STALL_CYCLES, switch_frame);
       "reset_core": $display("run reset_core: rst_n alone in band 1 of frame 0 with the case's own settings, apb access in the first pclk cycle after it, reset values, accesses dropped by rst_n, reprogramming, %0d frame(s) from the first frame after the reset and frame done after exactly %0d bands", frames_to_run, picture.bands);
       "reset_apb": $display("run reset_apb: presetn on every pclk cycle of a pending write, alone and during a read, all during video, an access in the first pclk cycle after each; every block of %0d frame against the model", frames_to_run);
-      "order": $display("run order: whole current band first, then both references, %0d frames back to back; every block against the model", frames_to_run);
+      "order": $display("run order: whole current band first, then both references, %0d frames of %0d bands back to back, motion (%0d, %0d) per frame; every block against the model", frames_to_run, picture.bands, picture.motion_y, picture.motion_x);
       "motion": $display("run motion: content moving by (%0d, %0d) pixels per frame, clamps and read-only registers, configuration B written inside frame %0d and read back, %0d frames; every block against the model, lower rows and column 119 counted", picture.motion_y, picture.motion_x, switch_frame - 1, frames_to_run);
       "pan": $display("run pan: coded pixels in a (%0d, %0d) pan, random east back-pressure with long stalls and random west gaps (seed %0d), %0d frames; every block against the model", picture.motion_y, picture.motion_x, seed, frames_to_run);
       "ties": $display("run ties: flat tiles with many equal SADs, whole current band first, then both references, %0d frames; every block against the model", frames_to_run);
       "discard": $display("run discard: beats before each role's band 0, role 3 beats and %0d beats after pair 247 of every band, all to be discarded, base weight 1, %0d frames with the frame-done interrupt left pending; then presetn and rst_n released with test_mode low and high, apb_irq and in_ready back two edges sooner in test mode; every block against the model", OVERRUN_BEATS, frames_to_run);
+      "test_mode": $display("run test_mode: %0d frames of %0d bands of a still picture in the documented order, test_mode high while the references of band 0 of frame %0d are sent inverted, once every stripe has finished the frame before; every block against the model", frames_to_run, picture.bands, frames_to_run - 1);
       "pause": $display("run pause: %0d frames of %0d bands in the documented order, in_valid low for long pauses at pair columns 60 and 190 of every band step; every block against the model", frames_to_run, picture.bands);
       "pause_late": $display("run pause_late: %0d frames of %0d bands, whole current band first, in_valid low for long pauses at current pair 120 and reference pairs 20 and 140; every block against the model", frames_to_run, picture.bands);
       "cfg_seam": $display("run cfg_seam: %0d frames, stripe k 12k pair columns behind stripe 0, base weight written once stripe 0 has begun frame 2; every block against the model with the new weight from frame 3 in every stripe", frames_to_run);
@@ -1715,6 +1771,7 @@ module mfsr_tb;
       "reset_core": reset_core_test();
       "reset_apb": reset_apb_test();
       "discard": discard_test();
+      "test_mode": test_mode_test();
       "workload": workload_test();
       "pause": pause_test(0);
       "pause_late": pause_test(1);

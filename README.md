@@ -84,10 +84,11 @@ module and its causes. Nothing is padded and no function is cut.
   (`ar` found no object files for the archive); run again unchanged, it passed.
 * Four APB read-data outputs leave their drivers at up to 404 ps of path delay in flat timing and
   up to 375.8 ps of slew in `top_route_15`; the sign-off does not judge a port's slew.
-* A `signoff run --release` of the partition would fail its mutants: at a release the bar binds on
-  the design's own bench alone, which catches 25 of the partition's 30 mutants (83.3% against
-  85%), while the partition's extra bench catches two more (`runs/signoff_5.rst`). It was not run,
-  because the top is not signed off.
+* The partition's mutant bar at a release binds on the design's own bench alone. On the bench of
+  `runs/signoff_5.rst` that bench caught 25 of the 30 mutants (83.3% against 85%). Two more runs
+  of the top-level bench in the partition's list (`test=order`, `test=test_mode`) raise it to 27
+  of 30 (90.0%, `runs/mutants_4.rst`). Coverage and the gate-level runs were not yet run with
+  them.
 * Neither sign-off run was given `--record`, so `runs/signoff.csv` still holds the figures of
   `runs/signoff_4.rst`.
 
