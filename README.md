@@ -87,8 +87,8 @@ module and its causes. Nothing is padded and no function is cut.
 * The partition's mutant bar at a release binds on the design's own bench alone. On the bench of
   `runs/signoff_5.rst` that bench caught 25 of the 30 mutants (83.3% against 85%). Two more runs
   of the top-level bench in the partition's list (`test=order`, `test=test_mode`) raise it to 27
-  of 30 (90.0%, `runs/mutants_4.rst`). Coverage and the gate-level runs were not yet run with
-  them.
+  of 30 (90.0%, `runs/mutants_4.rst`), and coverage stays at 100% of lines and branches with them. The
+  gate-level runs were not yet run with them.
 * Neither sign-off run was given `--record`, so `runs/signoff.csv` still holds the figures of
   `runs/signoff_4.rst`.
 
