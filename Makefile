@@ -222,6 +222,9 @@ $(PART)/6_final.gds: $(PART)/6_final.odb $(PART)/klayout.lyt $(CELL_GDS)
 # abstract and timing views
 views: $(PART)/mfsr_part.lef
 
+# the mean register latency is written beside each timing view
+%_latency.txt: %.lib ;
+
 $(PART)/mfsr_part_%.lib: $(PART)/6_final.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) \
   flow/mfsr_part/abstract.tcl constraints/mfsr_part.func.sdc
 	BUILD_DIR=$(PART) VIEW_DIR=$(PART) VIEW_DB=$(PART)/6_final.odb VIEW_SPEF=$(PART)/6_final.spef VIEW_CORNER=$* \

@@ -258,10 +258,17 @@ if {$ordered != $scan_flops} {
 }
 
 # a chain must not end on the first stage of a synchronizer
+# the last other flop of the walk moves to the end, since on the pclk tree the walk can end on two
+# such stages in a row
 set checked {}
 foreach {chain clock order} $chains {
   if {[string match *.meta* [[lindex $order end] getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      if {![string match *.meta* [[lindex $order $index] getName]]} {
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        break
+      }
+    }
   }
   if {[string match *.meta* [[lindex $order end] getName]]} {
     error "chain $chain still ends on [[lindex $order end] getName]"

@@ -76,12 +76,16 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 lappend chains $apb_chain pclk [chain_order [dict get $domains pclk] west]
 
 # a chain must not end on the first stage of a synchronizer, whose output may be metastable
-# in mission mode; such a flop trades places with the one before it
+# in mission mode. The last other flop of the chain moves to the end
 set checked {}
 foreach {chain clock order} $chains {
-  set last [lindex $order end]
-  if {[string match *.meta* [$last getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  if {[string match *.meta* [[lindex $order end] getName]]} {
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      if {![string match *.meta* [[lindex $order $index] getName]]} {
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        break
+      }
+    }
   }
   if {[string match *.meta* [[lindex $order end] getName]]} {
     error "chain $chain still ends on [[lindex $order end] getName]"
