@@ -196,7 +196,23 @@ $(PART)/5_5_repair.odb: $(PART)/5_4_clock.odb $(PART)/5_5_swaps.txt scripts/appl
 	ROUTED_DB=$(PART)/5_4_clock.odb SWAPS_FILE=$(PART)/5_5_swaps.txt REPAIRED_DB=$@ \
 	  $(OPENROAD) -log $(PART)/5_5_swap.log scripts/apply_vt_swaps.tcl
 
-$(PART)/6_final.odb: $(PART)/5_5_repair.odb flow/mfsr_part/finish.tcl
+# hold buffer ECO
+$(PART)/5_6_route.spef: $(PART)/5_5_repair.odb flow/mfsr_part/route_extract.tcl
+	BUILD_DIR=$(PART) ROUTED_DB=$(PART)/5_5_repair.odb SPEF_FILE=$@ \
+	  $(OPENROAD) -log $(PART)/5_6_extract.log flow/mfsr_part/route_extract.tcl
+
+$(PART)/5_6_hold.odb: $(PART)/5_5_repair.odb $(PART)/5_6_route.spef flow/mfsr_part/route_hold_eco.tcl \
+  scripts/route_eco_nets.tcl
+	rm -f $(PART)/5_6_access_pins.txt $(PART)/5_6_access_pins.txt.new
+	for attempt in 1 2 3; do \
+	  BUILD_DIR=$(PART) ACCESS_PINS=$(PART)/5_6_access_pins.txt \
+	    $(OPENROAD) -log $(PART)/5_6_hold_$$attempt.log flow/mfsr_part/route_hold_eco.tcl && exit 0; \
+	  test -s $(PART)/5_6_access_pins.txt.new || exit 1; \
+	  cat $(PART)/5_6_access_pins.txt.new >> $(PART)/5_6_access_pins.txt; \
+	  rm $(PART)/5_6_access_pins.txt.new; \
+	done; exit 1
+
+$(PART)/6_final.odb: $(PART)/5_6_hold.odb flow/mfsr_part/finish.tcl
 	BUILD_DIR=$(PART) $(OPENROAD) -log $(PART)/6_final.log flow/mfsr_part/finish.tcl
 
 # GDS

@@ -1528,6 +1528,15 @@ nets of the swapped cells. That
 session fails if any net is left without wires. A repair that also sized and buffered stopped in
 its reroute with DRT-1231, a pin beside a moved cell left without an access point.
 
+Threshold swaps alone can leave hold short. On the clean rebuild of commit 759a7b3 (``release_3``)
+they left 22 endpoints under 5 ps, at worst -9.7 ps on ``u_halfpel_interp.held_col[0]``, and the
+sign-off read the same -9.7 ps. The swapped database is therefore extracted once more, and each
+endpoint under 8 ps of hold gets ``BUFx2`` cells in front of its pin, as many as it needs at about
+12 ps each at the fast corner, cut short where setup would fall below 20 ps at twice that delay
+(stage ``5_6_hold``). The new buffers alone are legalized, the nets that lost their endpoint pin
+are routed again whole in a session of their own, and a pin without an access point is handled as
+in stage ``5_4_clock``.
+
 The routed database of the top first gets hold buffers (stage ``5_3_hold``), because the skew
 between the two halves of the trunk changed sign between runs and between the estimate of the
 global route and the extracted route. The one scan link between the halves read +4.9 ps on the

@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/mfsr_part/setup.tcl
 source flow/common.tcl
-read_db $build_dir/5_5_repair.odb
+read_db $build_dir/5_6_hold.odb
 design_settings
 set ::clock_tree_built 1
 read_sdc constraints/mfsr_part.func.sdc
