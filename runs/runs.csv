@@ -79,3 +79,6 @@ top_route_16 sign-off,mfsr_top,whole sign-off (SIGNOFF OPEN; ir under its tool r
 flat_timing_3,both,make flat-timing on part_route_10 and top_route_16 (pass),,,,11.0,0.0,4.5,,,,flat_timing_3.rst
 release_1,mfsr_part,detailed route stopped at pass 49 (clean rebuild of commit 96896e4),65500,,,,,,,4,34333,release_1.rst
 mutants_4,mfsr_part,mutants (top-level bench alone 27 of 30),,,,,,,,,,mutants_4.rst
+release_3,mfsr_part,whole sign-off at commit 759a7b3 (SIGNOFF FAIL; hold -9.7 ps at the fast corner),65500,75645,61.05,10.3,0.0,-9.7,,0,34333,release_3.rst
+release_3,mfsr_top,clock tree stopped on the scan reorder (commit 759a7b3),,,,,,,,,306878,release_3.rst
+release_3,mfsr_part,whole sign-off at commit e74375f with stage 5_6_hold (SIGNOFF PASS),65500,75769,61.08,10.3,0.0,7.8,,0,34333,release_3.rst

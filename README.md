@@ -18,44 +18,46 @@ scan outputs of the two middle columns. The partition's own picture is in the in
 
 ## Status
 
-The partition is signed off: `signoff` gives SIGNOFF PASS for `mfsr_part` on `part_route_10`.
-The top is not: `signoff` gives SIGNOFF OPEN for `mfsr_top` on `top_route_16`, with 29 checks
-passed and only `ir` open, under a `tool:` row of `signoff/pending` (see Known misses). Both runs
-are recorded in `runs/signoff_5.rst`, and every project check passes on the same layouts. Release
-1.0 has not been made. The first release run, `make signoff` from a clean checkout of commit
-96896e4 (`runs/release_1.rst`), rebuilt a partition that differs from `part_route_10` from the
-clock tree on, and its detailed route held one end-of-line pair on M2 from about pass 40 on, so it
-was stopped. The flow now bounds that route at 40 passes and routes the nets of what is left again
-in a stage of its own (commit 72f8e24). The release run from that commit has not ended.
+The partition is signed off on a clean rebuild. Release run 3 (`runs/release_3.rst`) ran
+`make signoff` from a clean checkout of commit 759a7b3. Its partition routed clean and signed off
+with hold at -9.7 ps at the fast corner, and its top flow stopped at the clock tree on two faults
+of a clean build. Commits 31d675b and e74375f fix those faults and add a hold buffer stage to the
+partition, and `make signoff`, run again in the same build at commit e74375f, redid the partition
+from that stage on and gives SIGNOFF PASS for `mfsr_part`. The top was built again on that
+partition, and its sign-off had not ended when this was written. The last whole sign-off of the
+top, on `top_route_16` (`runs/signoff_5.rst`), gives SIGNOFF OPEN with only `ir` open, under a
+`tool:` row of `signoff/pending` (see Known misses), so the design is not signed off. Release 1.0
+has not been made.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the whole sign-off runs of `part_route_10`
-and `top_route_16` (`runs/signoff_5.rst`, partition flow of commit e2345d9, sign-off settings of
-commit baa9f9a) and from the project's checks on those two layouts, run at commit baa9f9a.
+Partition figures come from the partition's sign-off in release run 3 at commit e74375f
+(`runs/release_3.rst`). Top figures come from the whole sign-off of `top_route_16`
+(`runs/signoff_5.rst`, top flow of commit e2345d9 on the partition `part_route_10`) and from the
+project's checks on that layout, run at commit baa9f9a, unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, with `ir` open under its `tool:` row | `runs/signoff_5.rst` |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (release run 3); top SIGNOFF OPEN on `top_route_16`, with `ir` open under its `tool:` row | `runs/release_3.rst`, `runs/signoff_5.rst` |
 | cycles per block, sustained workload | at most 180 | 156.9 | `signoff run`, both levels |
 | window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency` |
-| partition utilization (cells, taps, macros over core) | 56% | 56.05% from the scan netlist, 61.06% as routed | `make utilization` on `part_route_10` |
+| partition utilization (cells, taps, macros over core) | 56% | 56.05% from the scan netlist, 61.08% as routed | `make utilization` and `signoff run`, release run 3 |
 | partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | `make utilization` |
 | top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um, spine 27.0 um | `make channel-widths` on `top_route_16` |
 | channels between partitions | at most 10 um | 2.322 um | `make channel-widths` |
-| partition setup and hold, slow and fast corners | no negative slack | setup +10.5 ps (slow), hold +4.2 ps (fast), both modes | `signoff run`, `part_route_10` |
+| partition setup and hold, slow and fast corners | no negative slack | setup +10.3 ps (slow), hold +7.8 ps (fast), both modes | `signoff run`, release run 3 |
 | top setup and hold, slow and fast corners | no negative slack | setup +24.0 ps (slow), hold +10.2 ps (fast), both modes | `signoff run`, `top_route_16` |
 | flat timing across both levels | no negative slack | pass in both modes at both corners: setup +11.0 ps (func, slow), hold +4.5 ps (fast, inside a partition); no warning | `make flat-timing`, `runs/flat_timing_3.rst` |
-| clock-pin slew at the typical corner | at most 60 ps | partition 57.4 ps, top 48.9 ps | `signoff run`, both levels |
+| clock-pin slew at the typical corner | at most 60 ps | partition 59.1 ps, top 48.9 ps | `signoff run`, both levels |
 | port registers around their mean clock arrival | within 50 ps | partition 16.7 ps, top 42.5 ps | `signoff run`, both levels |
-| SLVT share | at most 25% of cells | 3.47% partition, 4.84% top, 3.51% for the block | `make slvt-share` |
-| partition cells | 64,874 planned at `CANDIDATES` = 4 | 65,500 synthesized, 75,582 placed with taps and fill | `signoff run`, `part_route_10` |
+| SLVT share | at most 25% of cells | 3.42% partition, 5.29% top, 3.48% for the block | `make slvt-share`, release run 3 (the top rebuilt on its partition) |
+| partition cells | 64,874 planned at `CANDIDATES` = 4 | 65,500 synthesized, 75,769 placed with taps and fill | `signoff run`, release run 3 |
 | top cells of its own | about 12,000 planned | 14,778 synthesized, 20,697 placed | `signoff run`, `top_route_16` |
-| power, sustained workload | | 108.84 mW a partition, 879.47 mW for the block | `signoff run`, both levels |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.39% VDD, 0.36% VSS; top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.85% VDD and 1.85% VSS with the partition's own pin currents (worst at the input buffers at the foot of the middle channel) | `signoff run`, both levels; `make top-ir` |
+| power, sustained workload | | 108.80 mW a partition (release run 3), 879.47 mW for the block (`top_route_16`) | `signoff run`, both levels |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.38% VDD, 0.36% VSS (release run 3); top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.85% VDD and 1.85% VSS with the partition's own pin currents (worst at the input buffers at the foot of the middle channel) | `signoff run`, both levels; `make top-ir` |
 | routing, drc, lvs | clean | no router violation, no drc marker beyond the stock rules, no short or open at either level | `signoff run`, both levels |
 | coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | `signoff run`, both levels |
-| mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95%; partition 90% and 100% | `signoff run`, both levels |
+| mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95%; partition 90% and 100%, and 90% and 95% by the top-level bench alone | `signoff run`, both levels |
 | scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8 (8,666 flops); top 37 of 37 (72,789 flops) | `make scan-shift-part scan-shift-top` |
 | scan inputs reach only SI pins under `scan_en` | proved from both netlists | pass | `make scan-in-paths` |
 | no unknown control output after reset | four-state simulation | pass, 66 signals | `make four-state` |
@@ -74,8 +76,11 @@ module and its causes. Nothing is padded and no function is cut.
 * The top's trunk is symmetric in its cells, but the router puts its west branches on M6 and its
   east ones on M4, so the east half is clocked about 40 ps later (`runs/top_route_16.rst`). The
   port skew passes at 42.5 ps against 50 ps.
-* Thin margins: the partition's worst clock pin is 2.6 ps inside the 60 ps limit, and hold at
-  the fast corner is +4.2 ps in the partition and +4.5 ps flat.
+* Thin margins: the partition's worst clock pin is 0.9 ps inside the 60 ps limit on the clean
+  rebuild (2.6 ps on `part_route_10`), and its setup at the slow corner is +10.3 ps. Flat hold
+  read +4.5 ps on `part_route_10` and `top_route_16`.
+* The threshold swap repair of the partition reads setup -1,085.5 ps after its swaps, where the
+  next stage and the sign-off read +10.3 ps on the same cells; the cause is not known.
 * The top's mutant run keeps two survivors that no test at the ports can catch: a lane's
   clock-gate enable held at 1, which costs power alone, and the inverted `stream_row` match of
   `halfpel_interp`, which an induction proof in the unit runs shows can change no output. The
@@ -84,13 +89,13 @@ module and its causes. Nothing is padded and no function is cut.
   (`ar` found no object files for the archive); run again unchanged, it passed.
 * Four APB read-data outputs leave their drivers at up to 404 ps of path delay in flat timing and
   up to 375.8 ps of slew in `top_route_15`; the sign-off does not judge a port's slew.
-* The partition's mutant bar at a release binds on the design's own bench alone. On the bench of
-  `runs/signoff_5.rst` that bench caught 25 of the 30 mutants (83.3% against 85%). Two more runs
-  of the top-level bench in the partition's list (`test=order`, `test=test_mode`) raise it to 27
-  of 30 (90.0%, `runs/mutants_4.rst`), and coverage stays at 100% of lines and branches with them. The
-  gate-level runs were not yet run with them.
-* Neither sign-off run was given `--record`, so `runs/signoff.csv` still holds the figures of
-  `runs/signoff_4.rst`.
+* At a release the partition's mutant bar binds on the design's own bench alone. Two more runs of
+  the top-level bench in the partition's list (`test=order`, `test=test_mode`) raise it from 25 to
+  27 of 30 (90.0%, `runs/mutants_4.rst`), and the partition's sign-off in release run 3 read the
+  same. Mutants 4, 13 and 30 survive, and 105 (control) is caught only by the partition's extra
+  bench.
+* `runs/signoff.csv` still holds the figures of `runs/signoff_4.rst`. Release run 3 recorded
+  with `--record` in its own build, and its figures are copied into `runs/release_3.rst`.
 
 The RTL was frozen at commit 9d5e609 (specification, section RTL freeze). Six changes came after
 it, each from a failing directed test, a review case or a report, and the specification lists
