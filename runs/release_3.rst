@@ -209,3 +209,7 @@ as in ``top_route_16``.
 Beside the top's sign-off, ``slvt-share`` (3.42% partition, 5.29% top, 3.48% for the block),
 ``utilization`` (56.05%), ``channel-widths`` (2.322 um) and ``latency`` (7 cycles at
 ``CANDIDATES`` 4, 5 and 6) passed.
+
+``make handoff HANDOFF_RUN=release_3`` ran in the same build beside the top's sign-off and passed
+with 32 files. Its manifest names the commit as ``e74375f...-dirty``, because the partition's
+sign-off with ``--record`` had rewritten ``runs/signoff.csv`` in the clone.

@@ -109,7 +109,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff` on both levels (lock, design, bench, mutants and coverage), the model
 self-check, the partition unit runs, the partition flow through global placement with its
-checks, and `signoff run --early` at both levels. CI passed it in 932 s on commit 3756f71.
+checks, and `signoff run --early` at both levels. `.ci/run` passed from a clean clone of commit
+55a5f82 in about 17 minutes, beside the top's sign-off of release run 3.
 
 The physical flow is driven by make, one database per stage:
 
