@@ -213,3 +213,51 @@ Beside the top's sign-off, ``slvt-share`` (3.42% partition, 5.29% top, 3.48% for
 ``make handoff HANDOFF_RUN=release_3`` ran in the same build beside the top's sign-off and passed
 with 32 files. Its manifest names the commit as ``e74375f...-dirty``, because the partition's
 sign-off with ``--record`` had rewritten ``runs/signoff.csv`` in the clone.
+
+Top sign-off at commit e74375f
+------------------------------
+
+``SIGNOFF OPEN mfsr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+rebuilt, faults, record``, in 1 h 23 min, most of it in drc (4,959 s). Levels passes on the
+partition's report of the same build. The only open check is the static drop under its ``tool:``
+row, which reads the same figures as on ``top_route_16``::
+
+   fail drop/VDD: 4.741 % (at most 2.2), 33.2 mV at u_part3 (803.871, 256.317)
+   fail drop/VSS: 3.9301 % (at most 2.2), 27.5 mV at u_part1 (345.087, 255.933)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``top_route_16`` (``signoff_5``)
+     - release run 3, commit e74375f
+   * - setup, slow, typical and fast corners
+     - +24.0, +154.2, +207.6 ps
+     - +22.8, +162.7, +220.0 ps
+   * - hold, slow, typical and fast corners
+     - +30.8, +17.5, +10.2 ps
+     - +32.8, +18.0, +10.6 ps
+   * - port skew, ``clk``
+     - 42.5 ps
+     - 23.0 ps
+   * - clock-pin slew, typical corner
+     - 48.9 ps
+     - 43.2 ps
+   * - router violations, drc and lvs
+     - none
+     - none (drc on 626 of 3,128 windows)
+   * - power of the block
+     - 879.47 mW
+     - 879.16 mW
+   * - synthesized and placed cells
+     - 14,778, 20,697
+     - 14,778, 20,723
+   * - mutants, all and control
+     - 96.7%, 95.0%
+     - 96.7%, 95.0%
+
+The shift mode reads hold +29.7 ps at the slow corner and the func figures at the others. The
+project's scan checks passed on these layouts: ``scan-shift-part`` (8 chains, 8,666 flops),
+``scan-shift-top`` (72,789 flops in chains), ``scan-in-paths`` and ``four-state`` (66 signals known
+throughout).

@@ -18,43 +18,39 @@ scan outputs of the two middle columns. The partition's own picture is in the in
 
 ## Status
 
-The partition is signed off on a clean rebuild. Release run 3 (`runs/release_3.rst`) ran
-`make signoff` from a clean checkout of commit 759a7b3. Its partition routed clean and signed off
-with hold at -9.7 ps at the fast corner, and its top flow stopped at the clock tree on two faults
-of a clean build. Commits 31d675b and e74375f fix those faults and add a hold buffer stage to the
-partition, and `make signoff`, run again in the same build at commit e74375f, redid the partition
-from that stage on and gives SIGNOFF PASS for `mfsr_part`. The top was built again on that
-partition, and its sign-off had not ended when this was written. The last whole sign-off of the
-top, on `top_route_16` (`runs/signoff_5.rst`), gives SIGNOFF OPEN with only `ir` open, under a
-`tool:` row of `signoff/pending` (see Known misses), so the design is not signed off. Release 1.0
-has not been made.
+Release run 3 (`runs/release_3.rst`) ran `make signoff` from a clean checkout of commit 759a7b3.
+Its partition routed clean and signed off with hold at -9.7 ps at the fast corner, and its top
+flow stopped at the clock tree on two faults of a clean build. Commits 31d675b and e74375f fix
+those faults and add a hold buffer stage to the partition, and `make signoff`, run again in the
+same build at commit e74375f, redid only the stages whose inputs had changed. It gives SIGNOFF PASS
+for `mfsr_part` and SIGNOFF OPEN for `mfsr_top`, whose only open check is `ir`, under a `tool:`
+row of `signoff/pending` (see Known misses). The design is therefore not signed off. `make handoff`
+passed on that build. Release 1.0 has not been marked.
 
 ## Targets and results
 
-Partition figures come from the partition's sign-off in release run 3 at commit e74375f
-(`runs/release_3.rst`). Top figures come from the whole sign-off of `top_route_16`
-(`runs/signoff_5.rst`, top flow of commit e2345d9 on the partition `part_route_10`) and from the
-project's checks on that layout, run at commit baa9f9a, unless a row says otherwise.
+Unless a row says otherwise, the figures come from the sign-off of both levels and the project's
+checks in release run 3 at commit e74375f (`runs/release_3.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (release run 3); top SIGNOFF OPEN on `top_route_16`, with `ir` open under its `tool:` row | `runs/release_3.rst`, `runs/signoff_5.rst` |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, with `ir` open under its `tool:` row | `runs/release_3.rst` |
 | cycles per block, sustained workload | at most 180 | 156.9 | `signoff run`, both levels |
 | window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency` |
-| partition utilization (cells, taps, macros over core) | 56% | 56.05% from the scan netlist, 61.08% as routed | `make utilization` and `signoff run`, release run 3 |
+| partition utilization (cells, taps, macros over core) | 56% | 56.05% from the scan netlist, 61.08% as routed | `make utilization`, `signoff run` |
 | partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | `make utilization` |
-| top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um, spine 27.0 um | `make channel-widths` on `top_route_16` |
+| top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um, spine 27.0 um | `make channel-widths` |
 | channels between partitions | at most 10 um | 2.322 um | `make channel-widths` |
-| partition setup and hold, slow and fast corners | no negative slack | setup +10.3 ps (slow), hold +7.8 ps (fast), both modes | `signoff run`, release run 3 |
-| top setup and hold, slow and fast corners | no negative slack | setup +24.0 ps (slow), hold +10.2 ps (fast), both modes | `signoff run`, `top_route_16` |
+| partition setup and hold, slow and fast corners | no negative slack | setup +10.3 ps (slow), hold +7.8 ps (fast), both modes | `signoff run` |
+| top setup and hold, slow and fast corners | no negative slack | setup +22.8 ps (slow), hold +10.6 ps (fast), both modes | `signoff run`, release run 3 |
 | flat timing across both levels | no negative slack | pass in both modes at both corners: setup +11.0 ps (func, slow), hold +4.5 ps (fast, inside a partition); no warning | `make flat-timing`, `runs/flat_timing_3.rst` |
-| clock-pin slew at the typical corner | at most 60 ps | partition 59.1 ps, top 48.9 ps | `signoff run`, both levels |
-| port registers around their mean clock arrival | within 50 ps | partition 16.7 ps, top 42.5 ps | `signoff run`, both levels |
-| SLVT share | at most 25% of cells | 3.42% partition, 5.29% top, 3.48% for the block | `make slvt-share`, release run 3 (the top rebuilt on its partition) |
-| partition cells | 64,874 planned at `CANDIDATES` = 4 | 65,500 synthesized, 75,769 placed with taps and fill | `signoff run`, release run 3 |
-| top cells of its own | about 12,000 planned | 14,778 synthesized, 20,697 placed | `signoff run`, `top_route_16` |
-| power, sustained workload | | 108.80 mW a partition (release run 3), 879.47 mW for the block (`top_route_16`) | `signoff run`, both levels |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.38% VDD, 0.36% VSS (release run 3); top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.85% VDD and 1.85% VSS with the partition's own pin currents (worst at the input buffers at the foot of the middle channel) | `signoff run`, both levels; `make top-ir` |
+| clock-pin slew at the typical corner | at most 60 ps | partition 59.1 ps, top 43.2 ps | `signoff run`, both levels |
+| port registers around their mean clock arrival | within 50 ps | partition 16.6 ps, top 23.0 ps | `signoff run`, both levels |
+| SLVT share | at most 25% of cells | 3.42% partition, 5.29% top, 3.48% for the block | `make slvt-share` |
+| partition cells | 64,874 planned at `CANDIDATES` = 4 | 65,500 synthesized, 75,769 placed with taps and fill | `signoff run` |
+| top cells of its own | about 12,000 planned | 14,778 synthesized, 20,723 placed | `signoff run` |
+| power, sustained workload | | 108.80 mW a partition, 879.16 mW for the block | `signoff run`, both levels |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.38% VDD, 0.36% VSS; top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.85% VDD and 1.85% VSS with the partition's own pin currents (worst at the input buffers at the foot of the middle channel) | `signoff run`, both levels; `make top-ir` |
 | routing, drc, lvs | clean | no router violation, no drc marker beyond the stock rules, no short or open at either level | `signoff run`, both levels |
 | coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | `signoff run`, both levels |
 | mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95%; partition 90% and 100%, and 90% and 95% by the top-level bench alone | `signoff run`, both levels |
