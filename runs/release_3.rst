@@ -261,3 +261,20 @@ The shift mode reads hold +29.7 ps at the slow corner and the func figures at th
 project's scan checks passed on these layouts: ``scan-shift-part`` (8 chains, 8,666 flops),
 ``scan-shift-top`` (72,789 flops in chains), ``scan-in-paths`` and ``four-state`` (66 signals known
 throughout).
+
+Flat timing and the top's drop
+------------------------------
+
+``make flat-timing`` then passed in both modes at both corners, with no unlinked or unannotated
+net: func setup +10.3 ps and hold +16.4 ps at the slow corner, hold +7.8 ps at the fast corner;
+shift hold +27.2 ps (slow) and +8.1 ps (fast). ``make top-ir`` read 1.88% on VDD and 1.88% on VSS
+against 2.2%, at the port buffers of the south inputs (459.5, 2.4 um), over no partition. The
+continued ``make signoff`` ended at 04:23 UTC without a failing step.
+
+What this run is not
+--------------------
+
+The stages up to ``5_5_repair`` of the partition come from the clean checkout of 759a7b3, and the
+database of ``5_6_hold`` was made by the same script on the same input at 6 threads instead of 8.
+Release 1.0 is therefore not marked on this run. The partition's sign-off wrote figures to
+``runs/signoff.csv`` of the clone only.

@@ -25,7 +25,10 @@ those faults and add a hold buffer stage to the partition, and `make signoff`, r
 same build at commit e74375f, redid only the stages whose inputs had changed. It gives SIGNOFF PASS
 for `mfsr_part` and SIGNOFF OPEN for `mfsr_top`, whose only open check is `ir`, under a `tool:`
 row of `signoff/pending` (see Known misses). The design is therefore not signed off. `make handoff`
-passed on that build. Release 1.0 has not been marked.
+passed on that build, as did flat timing and every project check. Release 1.0 has not been marked,
+because the partition's stages ahead of the hold stage came from the earlier checkout and that
+stage's database from a run at 6 threads. A single `make signoff` from a clean checkout of the
+present commit is still to be run.
 
 ## Targets and results
 
@@ -43,14 +46,14 @@ checks in release run 3 at commit e74375f (`runs/release_3.rst`).
 | channels between partitions | at most 10 um | 2.322 um | `make channel-widths` |
 | partition setup and hold, slow and fast corners | no negative slack | setup +10.3 ps (slow), hold +7.8 ps (fast), both modes | `signoff run` |
 | top setup and hold, slow and fast corners | no negative slack | setup +22.8 ps (slow), hold +10.6 ps (fast), both modes | `signoff run`, release run 3 |
-| flat timing across both levels | no negative slack | pass in both modes at both corners: setup +11.0 ps (func, slow), hold +4.5 ps (fast, inside a partition); no warning | `make flat-timing`, `runs/flat_timing_3.rst` |
+| flat timing across both levels | no negative slack | pass in both modes at both corners: setup +10.3 ps (func, slow), hold +7.8 ps (func, fast); no warning | `make flat-timing` |
 | clock-pin slew at the typical corner | at most 60 ps | partition 59.1 ps, top 43.2 ps | `signoff run`, both levels |
 | port registers around their mean clock arrival | within 50 ps | partition 16.6 ps, top 23.0 ps | `signoff run`, both levels |
 | SLVT share | at most 25% of cells | 3.42% partition, 5.29% top, 3.48% for the block | `make slvt-share` |
 | partition cells | 64,874 planned at `CANDIDATES` = 4 | 65,500 synthesized, 75,769 placed with taps and fill | `signoff run` |
 | top cells of its own | about 12,000 planned | 14,778 synthesized, 20,723 placed | `signoff run` |
 | power, sustained workload | | 108.80 mW a partition, 879.16 mW for the block | `signoff run`, both levels |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.38% VDD, 0.36% VSS; top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.85% VDD and 1.85% VSS with the partition's own pin currents (worst at the input buffers at the foot of the middle channel) | `signoff run`, both levels; `make top-ir` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.38% VDD, 0.36% VSS; top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.88% VDD and 1.88% VSS with the partition's own pin currents (worst at the south input port buffers) | `signoff run`, both levels; `make top-ir` |
 | routing, drc, lvs | clean | no router violation, no drc marker beyond the stock rules, no short or open at either level | `signoff run`, both levels |
 | coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | `signoff run`, both levels |
 | mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95%; partition 90% and 100%, and 90% and 95% by the top-level bench alone | `signoff run`, both levels |
@@ -74,7 +77,7 @@ module and its causes. Nothing is padded and no function is cut.
   port skew passes at 42.5 ps against 50 ps.
 * Thin margins: the partition's worst clock pin is 0.9 ps inside the 60 ps limit on the clean
   rebuild (2.6 ps on `part_route_10`), and its setup at the slow corner is +10.3 ps. Flat hold
-  read +4.5 ps on `part_route_10` and `top_route_16`.
+  read +7.8 ps in release run 3.
 * The threshold swap repair of the partition reads setup -1,085.5 ps after its swaps, where the
   next stage and the sign-off read +10.3 ps on the same cells; the cause is not known.
 * The top's mutant run keeps two survivors that no test at the ports can catch: a lane's
