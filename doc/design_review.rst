@@ -8,8 +8,9 @@ top-level testbench, which compares each output block with the reference model, 
 tag and fails when no beat moves for 40,000 cycles. ``latency``, ``part_candidates``,
 ``part_edges``, ``part_motion`` and ``part_pan`` are unit tests of one partition, run outside
 sign-off. ``mfsr_part_tb`` is a bench of one partition that sign-off counts for the mutants of the
-partition. It runs a 130-band frame, test mode held during a frame, the current-band-first order
-with input gaps and four-band frames under east stalls.
+partition outside a release. At a release only the top-level bench counts (``mutants_4``). It runs a
+130-band frame, test mode held during a frame, the current-band-first order with input gaps and
+four-band frames under east stalls.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ with input gaps and four-band frames under east stalls.
      - serious
      - One copy of the configuration on ``clk``, APB reads fetched through ``cfg_cdc``, held
        address and data without reset, an access caught by a reset performed whole or not at all,
-       and beats discarded after ``rst_n`` until the start of band 0.
+       and beats discarded after ``rst_n`` until the frame-start beat (R15).
      - ``test=reset_core`` asserts ``rst_n`` alone in band 1 with settings other than the reset
        values, makes an access in the first ``pclk`` cycle after it, reads the registers back,
        drops a read and a write by ``rst_n`` and expects frame done after exactly four bands.
@@ -102,8 +103,7 @@ with input gaps and four-band frames under east stalls.
        and whose output follows the reset pin in test mode.
      - Scan shift simulation through each chain with alternating and walking-one patterns
        (``make scan-shift-part`` and ``make scan-shift-top``: the 8 partition chains and the 37
-       top-level chains unload what was loaded on the routed netlists of ``part_route_10`` and
-       ``top_route_16``).
+       top-level chains unload what was loaded on the routed netlists of release run 3).
    * - R8
      - The listed units need about 6,700 flops and 28,000 to 34,000 cells, about 5,000 um2 of
        standard cells, which is 59% to 62% in 192 by 128 um. A fuse at 8 pixels per cycle would
@@ -124,21 +124,21 @@ with input gaps and four-band frames under east stalls.
      - Flat hold timing at the slow and fast corners on ``px_*`` and ``cfg_*``, and the hold buffer
        count after the top-level clock tree. In ``top_route_1`` the top-level registers arrive at
        952.3 ps against 960.6 ps for the partitions' registers, and hold into the partitions is
-       +276.4 ps slow and +114.5 ps fast at global route. On the routed netlists
-       (``flat_timing_3``) flat timing passes in both modes at both corners, with hold at +4.5 ps
-       inside a partition at the fast corner.
+       +276.4 ps slow and +114.5 ps fast at global route. On the routed netlists of release
+       run 3, flat timing passes in both modes at both corners, with hold at +7.8 ps at the fast
+       corner. ``flat_timing_3`` read +4.5 ps there, inside a partition.
    * - R10
      - The macro row of a partition draws about 2.6 W/mm2. Scaled from an ASAP7 figure of 1.3% at
        1.6 W/mm2 with bumps 50 um apart, the top reads about 2.1% over the macros against a share
        of 2.0%, while the drop inside a partition is 0.4% to 0.6%.
      - moderate
-     - The limit is shared as 0.8% in a partition and 2.2% in the top, and bump sites are at most
+     - The limit is split as 0.8% in a partition and 2.2% in the top, and bump sites are at most
        45 um apart over the partitions.
      - The sign-off IR analysis at both levels with the real bump map (bump sites of each rail
-       43.2 um apart in ``top_route_1``). On the routed levels (``signoff_5``) the partition
-       drops 0.39% on VDD. The sign-off analysis of the top, which feeds the current of each
-       partition in at one node, reads 4.74%, and ``make top-ir``, which feeds it at the pins
-       of the partition, reads 1.85%.
+       43.2 um apart in ``top_route_1``). In release run 3 the partition drops 0.38% on VDD.
+       The sign-off analysis of the top, which feeds the current of each partition in at one
+       node, reads 4.74%, and ``make top-ir``, which feeds it at the pins of the partition,
+       reads 1.88%.
    * - R11
      - Blocks (30, upper) and (30, lower) of band 100 in stripe 3 carried the same tag.
      - moderate
@@ -150,7 +150,7 @@ with input gaps and four-band frames under east stalls.
      - minor
      - The count starts at the read that brings the last column of the candidate, and the
        specification says so.
-     - ``latency`` issues reads and counts the cycles to the minimum register.
+     - ``latency`` sends reads and counts the cycles to the minimum register.
 
 A second reading of the architecture against the requirements gave four more cases. Each was run as
 a directed test of the top-level testbench (``make directed``) on the RTL of the first full pass,
@@ -200,10 +200,15 @@ and the design was changed where the test failed.
      - ``test=reset_pending`` failed with 30 lost writes and 16 completions during the reset, and
        passes now.
 
-Every test and run named above has been run on the routed layouts (``signoff_5``,
-``flat_timing_3``). The partition synthesizes to about twice the cell count in R8, as the
-Macaw-MFSR specification gives under Size, and the static drop of the top stays open in the
-sign-off analysis for the reason given under R10.
+Of the tests and runs named above, the seven runs of the sign-off list (``test=workload``,
+``test=reset_core``, ``test=reset_apb``, ``test=motion``, ``test=pan +seed=1``, ``test=ties`` and
+``test=discard``) were repeated at gate level on the final netlists of ``part_route_10`` and
+``top_route_16`` (``signoff_5``), and the same run repeated the sign-off IR analysis. Flat timing
+was repeated on the same layouts (``flat_timing_3``) and on those of release run 3. The scan shift
+and four-state simulations ran on the routed layouts of ``signoff_4`` and release run 3. The
+directed runs of R13 to R16, the unit tests and the assertions ran on the RTL only. The partition
+synthesizes to about twice the cell count in R8, as the Macaw-MFSR specification gives under Size,
+and the static drop of the top stays open in the sign-off analysis for the reason given under R10.
 
 Kit facts
 ---------

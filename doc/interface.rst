@@ -4,7 +4,8 @@ Macaw-MFSR interface
 ``mfsr_top`` takes the picture from the frame store on the west stream, returns 8x8 output blocks
 on the east stream and is configured over APB on its south edge. Inside it, each of the eight
 partitions ``mfsr_part`` has ports on the spine. Geometry, word layout, the function and
-port timing are given in the Macaw-MFSR specification.
+port timing are given in the Macaw-MFSR specification, sections Geometry, Function and Port
+budgets.
 
 Top ports
 ---------
@@ -164,7 +165,7 @@ frame at 60 frames/s.
 
 In this order the current band leads the references by eight pairs, which the eight spare words of
 the current ring absorb, and the references trail the refine stage that releases their slots
-(finding R1).
+(Macaw-MFSR design review, finding R1).
 
 Any other order works in which the frame-start beat comes first, for each stripe and role bands
 and pairs arrive in order, no current beat waits behind a reference beat of the same stripe, and
@@ -190,7 +191,7 @@ and processing resumes with the next frame.
 Input handling
 ~~~~~~~~~~~~~~
 
-Each partition has two input slots shared by the three roles. A beat is written when its word has
+Each partition has two input slots, used by all three roles. A beat is written when its word has
 been released by its last reader. Beats of one role are written in arrival order, and in the slots
 a beat of one role never waits behind a beat of another role. A beat that waits for its word keeps
 its slot, so two waiting beats close the input of the partition, and the top then holds all beats
@@ -480,14 +481,22 @@ and ``pclk`` run at 100 MHz. ``test_mode`` holds the ``ce_in`` of all macros low
 reset synchronizer follow its reset pin, so that ``rst_n`` and ``presetn`` act as synchronous resets
 of their domains. The scan shift simulation holds both high while it shifts. ``scan_en`` selects the
 scan path of each scan flop and enables all clock gates. The chains and their lengths are listed in
-the Macaw-MFSR integration notes.
+the Macaw-MFSR integration notes, section Scan.
+
+``test_mode`` is not allowed in functional use. Raised during traffic, it leaves both streams and
+APB working to their rules, and west beats are accepted, counted as written and their credits
+returned, but no word reaches a macro and a macro read returns no stored word. Blocks that read
+the window while it is high are therefore wrong. ``test=test_mode`` raises it between frames while
+the references of band 0 are sent, and every block of that frame matches the model from the words
+written one frame earlier.
 
 Resets
 ------
 
-Each reset acts on its domain alone (finding R6). ``rst_n`` resets all ``clk`` registers of
-the top and of the eight partitions, and ``presetn`` only ``apb_regs`` and the ``pclk`` side of
-``cfg_cdc``.
+``rst_n`` resets all ``clk`` registers of the top and of the eight partitions. Through a
+``reset_sync`` on ``pclk`` (``u_apb_core_reset``) it also holds the APB response low and clears the
+request of a pending access, which is made again after the release. ``presetn`` resets only
+``apb_regs`` and the ``pclk`` side of ``cfg_cdc`` (Macaw-MFSR design review, finding R6).
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +522,14 @@ the top and of the eight partitions, and ``presetn`` only ``apb_regs`` and the `
      - ``apb_irq`` returns to FRAME_DONE and IRQ_EN. Accesses are served as before.
 
 A reset asserts at once and releases on the clock of its domain, so each clock must run while its
-reset is asserted. Outside test mode a pulse of any length resets the whole domain. Edges are
-counted from the release of the pin, and each synchronizer can take one edge more when it resolves
-late.
+reset is asserted. ``clk`` must also run at its 1.0 GHz from the release of ``rst_n``. The ``clk``
+side of ``cfg_cdc`` leaves reset with the other top-level ``clk`` units, on ``clk`` edge 8 after the
+release, and must do so before the first request reaches it. The ``pclk`` side raises that request
+on the fourth ``pclk`` edge after the release at the earliest. If ``clk`` starts late or runs slow,
+the ``clk`` side takes the request for one from before the reset and waits for it to fall, and the
+access never completes until ``presetn`` ends it. Outside test mode a pulse of any length resets the
+whole domain. Edges are counted from the release of the pin, and each synchronizer can take one edge
+more when it resolves late.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -540,11 +554,8 @@ late.
 In test mode each synchronizer passes its pin straight through, which takes two edges off each
 release above.
 
-An APB access whose access phase has begun when ``rst_n`` is asserted is held, performed after
-the release and completed with ``apb_pslverr`` = 0. Its write is in effect after the reset.
-An access whose access phase begins while ``rst_n`` is asserted is refused. It completes after
-the release with ``apb_pslverr`` = 1 and read data 0, and its write is not made. Only
-``presetn`` abandons an access.
+An APB access caught by ``rst_n`` is held or refused as listed under Where requests meet, and
+only ``presetn`` abandons an access.
 
 Where requests meet
 -------------------
@@ -579,10 +590,16 @@ Where requests meet
      - ``apb_pready`` stays low until ``rst_n`` is released. The access is then performed on the
        reset registers, again if it had been performed before, and completes with
        ``apb_pslverr`` = 0 at most 100 ns after the release. A read returns the value after the
-       reset.
+       reset. The bound is 10 ``pclk`` cycles, the release and one round trip through both
+       synchronizers with one cycle for each synchronizer that resolves late (Macaw-MFSR
+       specification, section Clocks and resets). ``test=reset_pending`` checks that ``apb_pready``
+       stays low while ``rst_n`` is asserted and rises at most 200 ns after the release, the bound
+       of its test plan (specification, section Verification).
    * - An APB access whose access phase begins while ``rst_n`` is asserted
      - ``apb_pready`` stays low until ``rst_n`` is released. The access then completes with
-       ``apb_pslverr`` = 1 and read data 0 at most 50 ns after the release. It is not performed.
+       ``apb_pslverr`` = 1 and read data 0 at most 50 ns (5 ``pclk`` cycles, specification,
+       section Clocks and resets) after the release. It is not performed. ``test=reset_core``
+       checks that the access is refused, and ``test=reset_pending`` that its write is not made.
    * - An APB access whose access phase begins as ``rst_n`` is asserted, or in the first two
        ``pclk`` cycles after its release
      - The order is free. The access is either refused or performed and completed normally. It is
@@ -593,12 +610,15 @@ Where requests meet
      - Not accepted, ``apb_pready`` is low. A master that keeps the access phase up until the
        ``pclk`` side has left reset has it taken then as a new access.
    * - ``presetn`` during a pending access
-     - The order is free. The access is either performed exactly as issued or not at all, and the
+     - The order is free. The access is either performed exactly as sent or not at all, and the
        master sees no completion for it, so a write can have taken effect without completing. In
-       ``test=reset_apb`` a write was not performed when ``presetn`` was asserted on ``pclk``
-       cycles 0 to 2 of it and was performed on cycles 3 to 7.
-   * - An APB access in the first cycle after ``presetn``
-     - Performed normally. Its request starts once the ``clk`` side has dropped the acknowledge of
+       ``test=reset_apb`` of the sign-off run on ``top_route_15`` (``signoff_4``) a write was not
+       performed when ``presetn`` was asserted on ``pclk`` cycles 0 to 2 of it and was performed
+       on cycles 3 to 7.
+   * - An APB access whose setup phase begins on the first ``pclk`` edge after the release of
+       ``presetn``
+     - Performed normally. Its access phase begins on the second edge, on which the ``pclk`` side
+       leaves reset. Its request starts once the ``clk`` side has dropped the acknowledge of
        any request still pending, so it can take extra wait states.
    * - ``rst_n`` and ``presetn`` asserted together
      - An access in progress is abandoned as for ``presetn``. An access whose access phase begins

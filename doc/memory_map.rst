@@ -6,7 +6,7 @@ is built from two ``fakeram_256x64`` macros behind the ``sram_256x64`` wrapper, 
 holds 14 macros and the block 112. The top has no macros. The two macros of a buffer share the
 address, chip enable, write enable and clock, and a word is read from both halves in the same
 cycle. Slot rotation, the release of words and the read schedule are given in the Macaw-MFSR
-specification.
+specification, sections Window buffers, Release and Search schedule.
 
 Buffers
 -------
@@ -107,21 +107,21 @@ same address.
 Each macro holds 256 words of 64 bits (16,384 bits), a partition 229,376 bits and the block
 224 KiB. The ``ce_in`` of each macro is held low while ``test_mode`` is high.
 
-Withdrawn plan and replacement
-------------------------------
+Withdrawn macro and replacement
+-------------------------------
 
-The plan gave each buffer one ``fakeram_256x128`` macro, seven per partition, with a whole column
-pair in each word. That shape was withdrawn, and each buffer is now a pair of ``fakeram_256x64``
-macros, fourteen per partition. The address map is unchanged, because both halves take the word
-address of the withdrawn macro and only the bits are split between them. Capacity, the one-cycle
-read of a whole column pair and the block rate stay as planned.
+As first specified, each buffer had one ``fakeram_256x128`` macro, seven per partition, with a whole
+column pair in each word. That shape was withdrawn, and each buffer is now a pair of
+``fakeram_256x64`` macros, fourteen per partition. The address map is unchanged, because both halves
+take the word address of the withdrawn macro and only the bits are split between them. Capacity, the
+one-cycle read of a whole column pair and the block rate stay as first specified.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 17 17 20 20
 
    * - Buffers
-     - Withdrawn plan
+     - As first specified
      - Replacement
      - Signal pins, withdrawn
      - Signal pins, now
@@ -174,7 +174,7 @@ placement of the logic.
      - the kit's LEF
    * - ``fakeram_256x128`` outline
      - 16.72 x 84.00 um
-     - the kit's LEF, which matches the stack of 16.72 x 84 um in the withdrawn plan
+     - the kit's LEF, which matches the stack of 16.72 x 84 um in the first floorplan
    * - halo around each macro
      - 1.08 um
      - partition settings (``macro_halo``)
@@ -213,7 +213,7 @@ their hold buffers, so they are counted as lost to the logic.
      - Computation
      - Partition (um2)
      - Block (um2)
-   * - macro area, withdrawn plan
+   * - macro area, as first specified
      - 7 x 16.72 x 84.00
      - 9,831.36
      - 78,650.88

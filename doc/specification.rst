@@ -40,11 +40,11 @@ Targets
    * - SLVT cells
      - at most 25% of cells
    * - Static IR drop
-     - at most 3% per rail, shared as 0.8% in a partition and 2.2% in the top
+     - at most 3% per rail, split as 0.8% in a partition and 2.2% in the top
    * - Routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 for power
    * - Cell count
-     - at most 52,000 per partition and 24,000 in the top
+     - 64,874 per partition and about 12,000 in the top, as planned under Size
 
 Geometry
 --------
@@ -475,7 +475,7 @@ references' figures. The search stage then takes 17L + 3 cycles.
      - Lanes of reference 0 and 1
      - Longest lane
      - Search stage
-     - Partition cells (sizing synthesis)
+     - Partition cells (sizing synthesis, ``part_sizing_1``)
    * - 4
      - 2 and 2
      - 9 rows
@@ -553,7 +553,7 @@ current read returns its word in [127:0]. Words of bands that do not exist are d
 refine side applies the clamps. An invalid reference is not requested. ``rd_ready`` depends only on
 ``rd_cur``, ``rd_ref`` and the read requests of the search in the same cycle. A reference request is
 refused in a cycle in which the sweep reads that reference, and a current request in the two
-cycles per block in which the search reads the current block. The refine side issues base reads
+cycles per block in which the search reads the current block. The refine side sends base reads
 ahead of refine reads.
 
 The refine side pulses ``refine_done`` in the cycle after a block's last reference read is accepted
@@ -711,7 +711,7 @@ A reset of one domain alone leaves the other running (finding R6).
   raises a request no sooner than three ``pclk`` cycles after it.
 * ``presetn`` resets ``apb_regs`` and the ``pclk`` side of ``cfg_cdc`` and changes nothing on
   ``clk``. It is the only reset that abandons an APB access. An access pending at that moment is
-  either performed exactly as issued or not at all, and the master sees no completion for it. A
+  either performed exactly as sent or not at all, and the master sees no completion for it. A
   write may therefore have taken effect. The held address and data of ``cfg_cdc`` have no reset, and
   the access cannot be performed with other values. The ``pclk`` side starts no new request until it
   sees the acknowledge low.
@@ -994,8 +994,9 @@ width a whole number of sites, and a 2.16 um margin surrounds it.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit 9d5e609, the last commit that changed ``rtl/``. The outlines of
-both levels were fixed then. Any later change to the RTL needs a reason from a report, a review
+The RTL was frozen at commit 9d5e609, and the outlines of both levels were fixed then. Seven commits
+have changed ``rtl/`` since, one for each row below (9fafdab, 126548d, 97ae7a0, f79b9ce, 0bb8614,
+96ddb66 and 9e6e9e4, the last). Any later change to the RTL needs a reason from a report, a review
 or a failing test, and is recorded with it.
 
 .. list-table:: RTL changes after the freeze
@@ -1006,16 +1007,20 @@ or a failing test, and is recorded with it.
      - Reason
    * - Assertions on window reads and write order in ``search_ctrl``, ``halfpel_interp`` and
        ``win_buffer``, with no change of logic
-     - Review case R13 (design review), checked by ``test=pause`` and ``test=pause_late``
+     - Macaw-MFSR design review, finding R13, checked by ``test=pause`` and ``test=pause_late``
    * - One frame begin for all partitions from ``frame_seq``, configuration copied only on it
        (``frame_seq``, ``part_cfg``, ``search_ctrl``, ``stripe_dist``, ``mfsr_part``,
        ``mfsr_top``)
-     - ``test=cfg_seam`` and ``test=bands_seam`` failed (R14)
+     - ``test=cfg_seam`` and ``test=bands_seam`` failed (finding R14)
    * - Discard of every west beat until the frame-start beat after ``rst_n`` (``stripe_dist``)
-     - ``test=reset_start`` failed (R15)
+     - ``test=reset_start`` failed (finding R15)
+   * - A stripe's frame arrival counted at dispatch instead of at the input (``stripe_dist``)
+     - With findings R14 and R15 merged, a start beat of current band 0 that ``stripe_dist``
+       discarded ahead of the frame-start beat still counted as a frame arrival for the frame
+       begin of ``frame_seq``
    * - An APB access caught by ``rst_n`` held and made after release (``cfg_cdc``, ``apb_regs``,
        ``mfsr_top``)
-     - ``test=reset_pending`` failed (R16)
+     - ``test=reset_pending`` failed (finding R16)
    * - A ``reset_sync`` at each stream edge for the port gates of ``in_ready`` and ``out_*``
        (``mfsr_top``, ``stripe_dist``, ``out_collect``)
      - ``in_ready`` missed setup by 15.2 ps in the extracted top of ``top_route_3`` and by
@@ -1042,10 +1047,10 @@ The outlines below stay as they were fixed.
      - 919.566 x 333.720 um, 306,877.6 um2
      - 915.246 x 329.400 um, 301,482.0 um2
 
-The partition core holds its scan netlist at 55.98% utilization (standard cells, taps and
-macros), and its die is 1.50:1. The core of the top holds the eight partitions in two rows of four
-with 2.322 um between neighbours, and a spine of 27.0 um between the rows for the top's own
-cells.
+The partition core holds its scan netlist at 55.98% utilization (standard cells, taps and macros,
+floorplan of ``part_place_4``), and its die is 1.50:1. The core of the top holds the eight
+partitions in two rows of four with 2.322 um between neighbours, and a spine of 27.0 um between the
+rows for the top's own cells.
 
 Size
 ~~~~
@@ -1053,16 +1058,17 @@ Size
 The planned size of the partition is corrected to 64,874 cells, the count that synthesis gives at
 ``CANDIDATES`` = 4 (``part_route_7``). The first estimate of about 26,000 cells left out most of the
 causes listed below. The planned size of the top itself stays about 12,000 cells, and it synthesizes
-to 14,778 (``top_route_10``). The size limits are set at twice the estimate of each level (52,000
-and 24,000 cells), because synthesis settings alone move a count by half. Nothing is added to reach
-a size, and no function is left out.
+to 14,778 (``top_route_10``). The size settings of the sign-off were locked at twice the first
+estimate of each level (52,000 and 24,000 cells), because synthesis settings alone move a count by
+half, and its size check allows 1.5 times that setting (78,000 and 36,000 cells). Nothing is added
+to reach a size, and no function is left out.
 
 The first synthesis of the partition (``part_synth_1``) gave 77,861 cells. The sizing synthesis,
 which runs yosys with the flow settings once for each ``CANDIDATES`` setting, gave 64,914 cells at
 4, 69,942 at 5 and 74,683 at 6 (``part_sizing_1``, commit 9d5e609). Setting 4 is the nearest to
 the estimates. Its cells per module, from ``scripts/module_cells.py``, are listed below.
 
-.. list-table:: Partition cells per module, sizing synthesis at ``CANDIDATES`` = 4
+.. list-table:: Partition cells per module, ``part_sizing_1`` at ``CANDIDATES`` = 4
    :header-rows: 1
    :widths: 28 14 16 14 28
 
@@ -1214,7 +1220,8 @@ between them, about 150 more, so the spine needs about 540 horizontal tracks. M4
 is 540 / 21.8 = 24.8 um, rounded up to 100 rows (27.0 um). The cells of the top itself (about
 3,000 um2 with scan, repair and the tree) would need only 3.3 um over the 915 um of the spine.
 
-The column pitch of 229.392 um is a multiple of 0.432 um (an M5 track and a placement site), so
+The column pitch of 229.392 um is a multiple of 0.432 um, a common multiple of the M5 track pitch
+(0.048 um) and the site width (0.054 um), so
 every partition pin lands on an M5 track of the top, and the channel between neighbours is
 2.322 um. The scan inputs of the partition chains and the scan ports of the top-level ``clk``
 chains sit on the west and east edges inside the spine rather than on the south edge, because from
@@ -1234,7 +1241,7 @@ end, nine in a row ahead of ``scan_out[16]``, which then missed setup by 6.3 ps 
 
 The APB, ``pclk``, ``presetn``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in[36]`` are on the
 south edge. Each of the 28 south inputs that drive logic has its pin around the foot of the
-channel between ``u_part5`` and ``u_part6``, in a region centred on the channel that allows 4 M7
+channel between ``u_part5`` and ``u_part6``, in a region centred on the channel that allows 8 M7
 tracks (0.512 um) a pin (452.8 to 462.8 um in run ``top_route_13``). It enters through a ``BUFx4f``
 at the foot of that channel and a ``BUFx4f`` repeater halfway up it. The floorplan adds two blocks
 of rows in the channel for them, each of seven rows with four buffers, which keep two sites clear of
@@ -1311,7 +1318,7 @@ Layers and power
 
 A partition routes signals on M2 to M6 and power on M1, M2, M5 and M6, with its supply pins on M6.
 The top routes signals on M2 to M7 and puts its power mesh on M7, M8 and M9, fed from bump sites on
-M9 no more than 45 um apart over the partitions. The static drop of 3% per rail is shared as 0.8%
+M9 no more than 45 um apart over the partitions. The static drop of 3% per rail is split as 0.8%
 inside a partition and 2.2% in the top (finding R10), because the drops of the two levels add and
 the macro row of a partition draws about 2.6 W/mm2. Each macro counts 3 mW at full load on top of
 its simulated power, 42 mW per partition.
@@ -1355,13 +1362,16 @@ Static drop of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The share of the top is the drop from the bumps to the M6 pins of the partitions, since the analysis
-of the partition itself feeds its pins along their whole length. A partition draws 106.97 mW under
+of the partition itself feeds its pins along their whole length. The computation below starts from
+the sign-off run of ``part_route_7`` (``signoff_3``), in which a partition draws 106.97 mW under
 the sustained workload, 152.8 mA at the 0.7 V of the typical corner at which the drop is analysed.
 Its current enters the pins from the M5 straps, and 132.8 mA of it enters the 17 pins over the macro
 stacks, which stand along the partition's far edge, the edge of the die in both rows. Those pins
 draw 6.5 uA/um2 and the busiest of them 9.63 mA. The kit gives 0.38 ohm/sq on M6, 0.401 ohm/sq on M7
-to M9 and 8.2 ohm for a V6 cut. The worst spot of the top is on a pin over the macro stacks next to
-the die's edge:
+to M9 and 8.2 ohm for a V6 cut. In this computation, as in ``make top-ir`` on ``top_route_10``
+below, the worst spot of the top is on a pin over the macro stacks next to the die's edge. In
+release run 3 ``make top-ir`` put it at the port buffers of the south inputs instead. The drop
+to the busiest pin is computed as follows.
 
 .. list-table:: Drop from the bumps to the busiest partition pin
    :header-rows: 1
@@ -1386,19 +1396,19 @@ the die's edge:
      - I R\ :sub:`s` / 2 pi (ln(R / r\ :sub:`0`) - 1/2), with I = 6.5 uA/um2 x 933 um2 = 6.06 mA,
        R\ :sub:`s` = 2.34 ohm/sq (2.71 ohm/sq in x on M8, 2.02 ohm/sq in y on M9 and M7),
        R = 17.2 um (the disc of 933 um2) and r\ :sub:`0` = 3.4 um (the 13.6 um fed along a strap)
-     - 2.58 mV
+     - 2.53 mV
    * - beyond the last bump row
      - R\ :sub:`s` J w\ :sup:`2` / 2, with J = 6.5 uA/um2 and w = 19 um from that row to the core's edge
      - 2.74 mV
    * - total
      -
-     - 7.8 mV (1.11%)
+     - 7.7 mV (1.10%)
 
-Away from the die's edges the same terms give 5.0 mV (0.72%) over the macro stacks and 3.2 mV
+Away from the die's edges the same terms give 5.0 mV (0.71%) over the macro stacks and 3.2 mV
 (0.46%) at the mean density of the partition. Since the two bump terms grow with the square of the
 bump pitch, the top stays inside its 2.2% (15.4 mV) with the bumps of one net up to about 62 um
-apart. The sum with the drop inside the partition (0.32% on VDD, 0.57% on VSS) is at most 1.7% of
-the 3%.
+apart. The sum with the drop inside the partition (0.32% on VDD, 0.57% on VSS, ``signoff_3``) is at
+most 1.7% of the 3%.
 
 The drop analysis of the sign-off (``analyze_power_grid`` in OpenROAD) loads a hardened block as one
 current source at the centre of the block, tied through 1 mOhm to the middle of each of its supply
@@ -1406,10 +1416,10 @@ pin shapes. The 152.8 mA of the partition thus enters at the middle of its 28 pi
 mA a pin, and runs 5.2 to 5.6 um along the 0.288 um pin to the two nearest M7 straps (6.9 and 7.4
 ohm in parallel). That gives 19.4 mV on M6 and 3.7 mV in a V6 array, and the mesh adds about 10 mV
 under the 152.8 mA that those two straps take from one line down the middle of the partition, 32.6
-mV in all. On the grid of the floorplan, rebuilt and loaded with the partitions alone, the analysis
-read 4.65% on VDD as built, 4.49% with a bump site added over each partition's middle, 3.61% with
-the M7 straps doubled to one every 5.4 um on each net, and 3.42% with both. The figure follows from
-the single feed point, not from the grid.
+mV in all. On the grid of the floorplan of ``top_route_10``, rebuilt and loaded with the partitions
+alone, the analysis read 4.65% on VDD as built, 4.49% with a bump site added over each partition's
+middle, 3.61% with the M7 straps doubled to one every 5.4 um on each net, and 3.42% with both. The
+figure follows from the single feed point, not from the grid.
 
 .. list-table:: Static drop of the top (``top_route_10``)
    :header-rows: 1
@@ -1428,8 +1438,8 @@ the single feed point, not from the grid.
      - 1.15%, 8.0 mV
      - 0.77%, 5.4 mV
    * - computed above
-     - 1.11%, 7.8 mV
-     - 1.11%, 7.8 mV
+     - 1.10%, 7.7 mV
+     - 1.10%, 7.7 mV
 
 The second and third rows come from ``analyze_power_grid`` on the routed top of ``top_route_10``
 with the resistances, instance power and bump sites of the sign-off. Each partition pin is made a
@@ -1439,10 +1449,12 @@ current of each of the 1,176 M5 to M6 via arrays in the sign-off analysis of the
 second way is ``make top-ir`` (``scripts/top_ir.tcl``), which stands in for the ``ir`` check of the
 sign-off. It analyses both nets on the final database of the top and fails when either drop exceeds
 2.2% or when an input is missing or cannot be read, and ``make top-ir-bad`` sees it fail with the
-partition currents four times over (4.59% on VDD, 3.07% on VSS). With the currents of the partition
-analysis the worst spot is next to the die's edge over the macro stacks (VDD at 892.8, 318.4 um in
-``u_part3``, VSS at 528.2, 323.4 um in ``u_part2``), and the cells of the top itself drop at most
-4.5 mV.
+partition currents four times over (4.59% on VDD, 3.07% on VSS, on ``top_route_10``). With the
+currents of the partition analysis the worst spot on ``top_route_10`` is next to the die's edge over
+the macro stacks (VDD at 892.8, 318.4 um in ``u_part3``, VSS at 528.2, 323.4 um in ``u_part2``), and
+the cells of the top itself drop at most 4.5 mV. In release run 3, ``make top-ir`` read 1.88% on
+both nets, with its worst spot at the port buffers of the south inputs (459.5, 2.4 um), over no
+partition.
 
 Routing
 ~~~~~~~

@@ -4,9 +4,9 @@ Partition mutants on the top-level bench alone
 At a release the mutant bars of the partition bind on the top-level bench (``mfsr_tb``) alone, and
 ``mfsr_part_tb`` no longer counts. ``signoff run signoff/mfsr_part.toml --only
 lock,design,bench,mutants -j 2`` ran twice on the working tree after commit 759a7b3: first as
-committed, then with two more runs of the top-level bench, ``test=order`` and ``test=test_mode``,
-in the partition's list in ``designs/mfsr_part.json``. Both runs drew the same 30 mutants over all
-modules and the same 20 in control logic.
+committed, then with two more runs of the top-level bench, ``test=order`` and ``test=test_mode``, in
+the partition's list in ``designs/mfsr_part.json``. Commit c759d95 holds that bench and list. Both
+runs drew the same 30 mutants over all modules and the same 20 in control logic.
 
 ::
 
@@ -46,10 +46,11 @@ pixel up. Nine blocks of frame 2 differed, all on block row 2 and in seven strip
 
    MISMATCH frame 2 block stripe 2 row 2 column 14 (tag 4010e): crc b5a779b7, expected 6aee6902
 
-Both checks were first shown to fail by hand. The bench was built with Verilator on copies of
-``win_buffer.sv`` and ``halfpel_interp.sv`` that make the change of each mutant, and run with
-``+test=test_mode`` and ``+test=order``. The lines above are the first failing lines of those runs,
-and the mutant check printed the same ones. Without the changes both runs passed.
+Before the mutant check, each new run was tried against its mutant alone. The bench was built with
+Verilator on copies of ``win_buffer.sv`` and ``halfpel_interp.sv`` that make the change of each
+mutant, and run with ``+test=test_mode`` and ``+test=order``. The lines above are the first failing
+lines of those runs, and the mutant check printed the same ones. Without the changes both runs
+passed.
 
 Results
 -------
@@ -112,13 +113,13 @@ Survivors
      - caught only by ``mfsr_part_tb``, where the 130-band run stalls with current pairs 7 and 8 of
        band 3 in the writer's two slots, the newer marked older and waiting for a release that needs
        the older. There the beats reach the partition back to back. At the top the credits return
-       one partition column a cycle, and ``u_part0`` took one beat about every 7 cycles in the
-       traced runs, so two beats of one role seldom meet in the slots. A copy with that change,
-       built without assertions as the mutant check runs, passed all nine runs and six longer
-       multi-band runs of the top-level bench. A trial copy of the bench that sent pairs 7 and 8 of
-       band 1 back to back after a pause did put them in the slots in the wrong order, but pair 8
-       was already free to write, so the two were only swapped. The stimulus at the top ports is
-       still open.
+       one partition column a cycle, and ``u_part0`` took one beat about every 7 cycles in the runs
+       traced for this record, so two beats of one role seldom meet in the slots. A copy with that
+       change, built without assertions as the mutant check runs, passed all nine runs and six
+       longer multi-band runs of the top-level bench. A trial copy of the bench that sent pairs 7
+       and 8 of band 1 back to back after a pause did put them in the slots in the wrong order, but
+       pair 8 was already free to write, so the two were only swapped. The stimulus at the top ports
+       is still open.
 
 The reasons for 4, 13 and 30 come from reading the RTL, as in ``mutants_1``, and no proof was run.
 With assertions on, copies with the changes of 4 and 105 stop ``test=order`` at 10.4 us on the
@@ -131,5 +132,5 @@ Not run
 ``signoff run signoff/mfsr_part.toml --only lock,design,bench,coverage -j 2`` then passed on the
 same tree in 171 s, with 100.0% of lines and branches by the top-level bench alone. The gate-level
 runs on the synthesized and final netlists, the top's mutant check and ``make directed`` were not
-run with the new bench. The two new runs add 19 s to each pass over the
-runs at RTL, and more at gate level, where they were not tried.
+run with the new bench. With the two new runs a pass over the runs at RTL took 49 s in the bench
+check instead of 27 s. They add more at gate level, where they were not tried.
