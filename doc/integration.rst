@@ -88,8 +88,9 @@ spine. Partition ``u_part<c+4>`` is the one opposite ``u_part<c>``, and both for
      - (2.160 + 229.392c, 2.160)
      - upper edge, y = 153.360 um
 
-The column pitch of 229.392 um is a multiple of 0.432 um, an M5 track and a placement site, so every
-partition pin lands on an M5 track of the top. The channels between neighbouring partitions are
+The column pitch of 229.392 um is a multiple of 0.432 um, the least common multiple of the M5
+track pitch (0.048 um) and the site width (0.054 um), so every partition pin lands on an M5 track
+of the top. The channels between neighbouring partitions are
 2.322 um wide and the margin of the block is 2.16 um. The spine runs from y = 153.36 to 180.36 um,
 and its rows stop one row short of the partitions. Two blocks of rows in the channel between
 ``u_part5`` and ``u_part6`` hold the buffers of the south inputs.

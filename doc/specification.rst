@@ -877,8 +877,17 @@ one pair early.
 Two mutants survive the top-level bench, and no test at the ports can catch them. A lane's
 clock-gate enable held at 1 only reloads pipeline registers that are written again before they are
 read, so it costs power alone. The inverted ``stream_row`` case match of ``halfpel_interp``
-differs only where the row is not 0 outside streaming, which the proof above rules out. The lane
-clock check reports the first, and the sign-off bench may not reach inside the design.
+differs only where the row is not 0 outside streaming, which the proof above rules out.
+
+The sign-off bench may not bind a check into the design, so the top's sign-off runs the top-level
+bench a second time as an extra bench, with ``tb/clock_gate_check.sv`` bound into every
+``ICGx1_ASAP7_75t_R``. Every video run ends with 500 cycles after its last block, and in the last
+400 of them no gated clock may rise outside shift. The check is bound to the kit cell rather than
+to ``sad_lane`` because the mutant check simulates the top flattened, with no ``sad_lane`` left.
+It reports the first of the two mutants. It also prints the number of gates that it watched and
+fails when there are none. ``make directed-bad`` shows it to fail on a copy of ``sad_lane`` whose
+clock-gate enable is tied high. The extra bench counts for the mutant and coverage checks, but not
+at a release.
 
 .. list-table:: Test plan
    :header-rows: 1
@@ -949,9 +958,10 @@ clock check reports the first, and the sign-off bench may not reach inside the d
      - ``px_valid`` low for 3,000 cycles at the positions of ``pause`` and ``pause_late``
      - as ``pause``, for one partition
 
-Sign-off of the top runs the first seven top-level tests, and sign-off of the partition the first
-nine, up to ``test=test_mode``. ``make ci`` runs the unit runs. The directed runs are started with
-``make directed`` (all of them), ``make directed-NAME`` (one top-level test) or
+Sign-off of the top runs the first seven top-level tests and ``test=ties`` once more with the clock
+gate check, and sign-off of the partition runs the first nine, up to ``test=test_mode``.
+``make ci`` runs the unit runs. The directed runs are started with ``make directed`` (all of
+them), ``make directed-NAME`` (one top-level test) or
 ``make -C tests/unit directed``. ``make ci`` runs them too.
 
 Floorplan

@@ -84,3 +84,4 @@ release_3,mfsr_top,clock tree stopped on the scan reorder (commit 759a7b3),,,,,,
 release_3,mfsr_part,whole sign-off at commit e74375f with stage 5_6_hold (SIGNOFF PASS),65500,75769,61.08,10.3,0.0,7.8,,0,34333,release_3.rst
 release_3,mfsr_top,whole sign-off at commit e74375f (SIGNOFF OPEN; ir under its tool row),14778,20723,92.12,22.8,0.0,10.6,0,0,306878,release_3.rst
 release_3,both,make flat-timing and make top-ir at commit e74375f (pass; top-ir 1.88% and 1.88%),,,,10.3,0.0,7.8,,,,release_3.rst
+mutants_5,mfsr_top,mutants with the clock gate check in an extra bench (30 of 30; 29 of 30 by the top-level bench alone),,,,,,,,,,mutants_5.rst

@@ -2,6 +2,9 @@
 
 package mfsr_tb_pkg;
 
+  // high while every unit should be idle, for the clock gate check
+  bit design_idle = 0;
+
   typedef struct {
     int pattern;
     int seed;
@@ -1038,8 +1041,12 @@ module mfsr_tb;
 
   task automatic finish_video();
     wait (epoch_complete);
-    repeat (500)
+    repeat (100)
       @(posedge clk);
+    design_idle = 1;
+    repeat (400)
+      @(posedge clk);
+    design_idle = 0;
     watching = 0;
   endtask
 

@@ -31,7 +31,7 @@ set apb_span {0.42 0.48}
 # south inputs
 # each south input that drives logic gets a buffer at the foot of the channel and a repeater
 # halfway up it, because three broke the slew limit when the port drove them across the lower
-# row. Their pins are 4 M7 tracks apart
+# row. Their pins are 8 M7 tracks apart
 set south_buffer BUFx4f_ASAP7_75t_R
 set south_per_row 4
 set south_pin_pitch 0.512
