@@ -7,8 +7,8 @@ carries the logic of the top itself. The stream ports sit on the west and east e
 and the APB and test ports on the south edge. The block has a power mesh on M7 to M9 and expects
 bumps over its whole area. Ports, registers and resets as seen by a testbench are
 specified in the Macaw-MFSR interface document, and the buffers and macros of a partition in the
-Macaw-MFSR memory map. Unless a figure names another run, it comes from ``part_route_9`` and
-``top_route_15`` and their sign-off runs (``signoff_4``).
+Macaw-MFSR memory map. Each figure names the run that gave it. Release run 3 (commit e74375f) is the
+last complete rebuild of both levels.
 
 Hand-off views
 --------------
@@ -250,9 +250,9 @@ Bump sites alternate between VDD and VSS on a 21.6 um grid, so that the sites of
 configuration of the top lists all sites (``signoff/mfsr_top.toml``, written by
 ``make top-bumps``).
 
-A partition draws 108.86 mW under the sustained workload, 83.4 mW of it in the macros, which
-count 3 mW each at full load on top of their simulated power. The block draws 879.5 mW
-(``signoff_5`` gives 108.84 mW and 879.47 mW on ``part_route_10`` and ``top_route_16``).
+Under the sustained workload a partition draws 108.80 mW and the block 879.16 mW (release run 3).
+In ``signoff_4`` 83.4 mW of a partition's power was in the macros, which count 3 mW each at full
+load on top of their simulated power.
 
 Static drop
 ~~~~~~~~~~~
@@ -275,24 +275,24 @@ top. The top takes the larger share because the macro row of each partition draw
      - Run
    * - partition, sign-off's ``ir`` check
      - 0.8%
-     - 0.39%
+     - 0.38%
      - 0.36%
-     - ``signoff_5`` on ``part_route_10``
+     - release run 3
    * - top, ``make top-ir``
      - 2.2%
-     - 1.85%
-     - 1.85%
-     - ``make top-ir`` on ``top_route_16``
+     - 1.88%
+     - 1.88%
+     - release run 3
    * - sum of the two rows above
      - 3%
+     - 2.26%
      - 2.24%
-     - 2.21%
      -
    * - top, sign-off's ``ir`` check
      - 2.2%
      - 4.74%
      - 3.93%
-     - ``signoff_5`` on ``top_route_16``
+     - release run 3
 
 The sum is an upper bound, because the worst spot of the top lies at the south input buffers at the
 foot of the middle channel, where the share of the partitions is nil. The analysis of the sign-off
@@ -357,7 +357,8 @@ registers is written beside each model, and the port budgets of both levels coun
 
 Each model is written with the transition that the trunk of the top gives a partition ``clk`` pin at
 that corner (run ``top_route_10``). The sign-off of the partition read 110.1 ps of skew and 330.7 ps
-of latency at the slow corner.
+of latency at the slow corner. The models of release run 3 give mean register latencies of
+300.86 ps (slow), 225.69 ps (typical) and 182.80 ps (fast).
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -391,6 +392,10 @@ side is early. The balance is computed without derates (``flow/mfsr_top/cts.tcl`
      - 889.7 ps
      - 883.0 ps
      - ``top_route_16``
+   * - after balancing, slow corner, placement estimate
+     - 890.2 ps
+     - 882.9 ps
+     - release run 3
    * - both levels timed flat, slow corner
      - 897.6 ps
      - 881.9 ps
@@ -599,10 +604,9 @@ Some figures rest on models and are estimates:
 Known misses
 ------------
 
-The partition is signed off (SIGNOFF PASS on ``part_route_10``). The top is not. Its sign-off on
-``top_route_16`` gives SIGNOFF OPEN with only the static drop open, under a row of
-``signoff/pending`` that names the analysis as the cause (``signoff_5``). Thin margins are listed
-too.
+In release run 3 the partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN with only the static
+drop open, under a row of ``signoff/pending`` that names the analysis as the cause, so the block is
+not signed off. Thin margins are listed too.
 
 .. list-table::
    :header-rows: 1
@@ -616,22 +620,28 @@ too.
    * - ``mfsr_top``
      - static drop
      - 4.74% VDD and 3.93% VSS by the sign-off's analysis, which feeds each partition's current at
-       the middle of its pins; 1.85% and 1.85% by ``make top-ir``
+       the middle of its pins, and 1.88% and 1.88% by ``make top-ir``
      - 2.2%
-     - ``signoff_5``, ``make top-ir``
+     - release run 3
    * - ``mfsr_part``
      - clock-pin slew, margin
-     - 57.4 ps at the typical corner (``u_halfpel_interp.count_sample[14]``)
+     - 59.1 ps at the typical corner (``u_halfpel_interp.count_sample[11]``)
      - 60 ps
-     - ``signoff_5``
+     - release run 3
    * - ``mfsr_top``
      - port skew, margin
-     - 42.5 ps at the slow corner (``u_stripe_dist.head_tag[12]``); the trunk's east half is
-       clocked about 40 ps after its west half
+     - 23.0 ps. In ``top_route_16`` the trunk's east half was clocked about 40 ps after its west
+       half and the skew read 42.5 ps
      - 50 ps
-     - ``signoff_5``, ``top_route_16``
+     - release run 3, ``top_route_16``
    * - both, flat
      - hold, margin
-     - +4.5 ps at the fast corner inside the partitions (``u_win_buffer.buffer_address[0][3]``)
+     - +7.8 ps at the fast corner
      - 0 ps
-     - ``flat_timing_3``
+     - release run 3
+   * - ``mfsr_part``
+     - routing
+     - the last violations of the detailed route stay beside the M5 supply straps at x = 24.2 to
+       24.5 um, y = 91.5 to 93.7 um, and one stayed through 38 passes of the route ECO
+     - none
+     - release run 4

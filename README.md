@@ -18,27 +18,33 @@ scan outputs of the two middle columns. The partition's own picture is in the in
 
 ## Status
 
-Release run 3 (`runs/release_3.rst`) ran `make signoff` from a clean checkout of commit 759a7b3.
-Its partition routed clean and signed off with hold at -9.7 ps at the fast corner, and its top
-flow stopped at the clock tree on two faults of a clean build. Commits 31d675b and e74375f fix
-those faults and add a hold buffer stage to the partition, and `make signoff`, run again in the
-same build at commit e74375f, redid only the stages whose inputs had changed. It gives SIGNOFF PASS
-for `mfsr_part` and SIGNOFF OPEN for `mfsr_top`, whose only open check is `ir`, under a `tool:`
-row of `signoff/pending` (see Known misses). The design is therefore not signed off. `make handoff`
-passed on that build, as did flat timing and every project check. Release 1.0 has not been marked,
-because the partition's stages ahead of the hold stage came from the earlier checkout and that
-stage's database from a run at 6 threads. A single `make signoff` from a clean checkout of the
-present commit is still to be run.
+The design is not signed off, and release 1.0 has not been marked.
+
+The last complete run is release run 3 (`runs/release_3.rst`). `make signoff` from a clean checkout
+of commit 759a7b3 routed the partition clean, but its sign-off failed on hold (-9.7 ps at the fast
+corner), and the top flow stopped at the clock tree on two faults of a clean build. Commits 31d675b
+and e74375f fix those faults and add a hold buffer stage to the partition. `make signoff`, run again
+in the same build at commit e74375f, redid only the stages whose inputs had changed. It gives
+SIGNOFF PASS for `mfsr_part` and SIGNOFF OPEN for `mfsr_top`, whose only open check is `ir`, under
+a `tool:` row of `signoff/pending` (see Known misses). `make handoff`, flat timing and every
+project check passed on that build. The run is not a release, because the partition's stages ahead
+of the hold stage came from the earlier checkout and that stage's database from a run at 6
+threads.
+
+Release run 4 (`runs/release_4.rst`) ran `make signoff` from a clean checkout of commit 5e1697a. It
+stopped in the partition's route ECO, where one router violation stayed for 37 passes among the
+supply via stacks of an M5 strap pair, and no level reached sign-off.
 
 ## Targets and results
 
 Unless a row says otherwise, the figures come from the sign-off of both levels and the project's
-checks in release run 3 at commit e74375f (`runs/release_3.rst`).
+checks in release run 3 at commit e74375f (`runs/release_3.rst`). Figures that the run record does
+not show name their own run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, with `ir` open under its `tool:` row | `runs/release_3.rst` |
-| cycles per block, sustained workload | at most 180 | 156.9 | `signoff run`, both levels |
+| cycles per block, sustained workload | at most 180 | 156.9 | `signoff run`, both levels (`signoff_5`) |
 | window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency` |
 | partition utilization (cells, taps, macros over core) | 56% | 56.05% from the scan netlist, 61.08% as routed | `make utilization`, `signoff run` |
 | partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | `make utilization` |
@@ -48,14 +54,14 @@ checks in release run 3 at commit e74375f (`runs/release_3.rst`).
 | top setup and hold, slow and fast corners | no negative slack | setup +22.8 ps (slow), hold +10.6 ps (fast), both modes | `signoff run`, release run 3 |
 | flat timing across both levels | no negative slack | pass in both modes at both corners: setup +10.3 ps (func, slow), hold +7.8 ps (func, fast); no warning | `make flat-timing` |
 | clock-pin slew at the typical corner | at most 60 ps | partition 59.1 ps, top 43.2 ps | `signoff run`, both levels |
-| port registers around their mean clock arrival | within 50 ps | partition 16.6 ps, top 23.0 ps | `signoff run`, both levels |
+| port registers around their mean clock arrival | within 50 ps | partition 16.7 ps (at commit 759a7b3), top 23.0 ps | `signoff run`, both levels |
 | SLVT share | at most 25% of cells | 3.42% partition, 5.29% top, 3.48% for the block | `make slvt-share` |
 | partition cells | 64,874 planned at `CANDIDATES` = 4 | 65,500 synthesized, 75,769 placed with taps and fill | `signoff run` |
 | top cells of its own | about 12,000 planned | 14,778 synthesized, 20,723 placed | `signoff run` |
 | power, sustained workload | | 108.80 mW a partition, 879.16 mW for the block | `signoff run`, both levels |
 | static IR drop | 0.8% partition, 2.2% top | partition 0.38% VDD, 0.36% VSS; top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.88% VDD and 1.88% VSS with the partition's own pin currents (worst at the south input port buffers) | `signoff run`, both levels; `make top-ir` |
-| routing, drc, lvs | clean | no router violation, no drc marker beyond the stock rules, no short or open at either level | `signoff run`, both levels |
-| coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | `signoff run`, both levels |
+| routing, drc, lvs | clean | no router violation, no drc marker beyond the stock rules, no short or open at either level; the top's drc ran on 626 of its 3,128 windows | `signoff run`, both levels |
+| coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | `signoff run`, both levels (`signoff_5`, `mutants_4`) |
 | mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95%; partition 90% and 100%, and 90% and 95% by the top-level bench alone | `signoff run`, both levels |
 | scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8 (8,666 flops); top 37 of 37 (72,789 flops) | `make scan-shift-part scan-shift-top` |
 | scan inputs reach only SI pins under `scan_en` | proved from both netlists | pass | `make scan-in-paths` |
@@ -70,24 +76,29 @@ module and its causes. Nothing is padded and no function is cut.
   node tied to the middle of each of its M6 supply pins, and reads 4.74% on VDD and 3.93% on VSS
   against 2.2%. The `ir` check stays under a `tool:` row of `signoff/pending`, and `make top-ir`
   stands in for it: the same analysis with each partition's current fed where the partition's
-  own analysis feeds its pins reads 1.85% on VDD and 1.85% on VSS on `top_route_16`, against 1.11% computed in the
-  specification (section Static drop of the top) for the partitions' share.
-* The top's trunk is symmetric in its cells, but the router puts its west branches on M6 and its
-  east ones on M4, so the east half is clocked about 40 ps later (`runs/top_route_16.rst`). The
-  port skew passes at 42.5 ps against 50 ps.
+  own analysis feeds its pins reads 1.88% on VDD and 1.88% on VSS in release run 3, against 1.10%
+  computed in the specification (section Static drop of the top) for the partitions' share.
+* The partition's detailed route leaves its last violations on one spot beside the M5 supply
+  straps at x = 24.2 to 24.5 um, y = 91.5 to 93.7 um, whose stacked vias put an M3 landing every
+  0.27 um. In release run 4 the route ECO held one violation there from pass 5 to pass 43, when the
+  run was stopped (`runs/release_4.rst`).
+* The top's trunk is symmetric in its cells, but in `top_route_16` the router put its west branches
+  on M6 and its east ones on M4, so the east half was clocked about 40 ps later and the port skew
+  read 42.5 ps against 50 ps. Release run 3 read 23.0 ps.
 * Thin margins: the partition's worst clock pin is 0.9 ps inside the 60 ps limit on the clean
   rebuild (2.6 ps on `part_route_10`), and its setup at the slow corner is +10.3 ps. Flat hold
   read +7.8 ps in release run 3.
-* The threshold swap repair of the partition reads setup -1,085.5 ps after its swaps, where the
-  next stage and the sign-off read +10.3 ps on the same cells; the cause is not known.
-* The top's mutant run keeps two survivors that no test at the ports can catch: a lane's
-  clock-gate enable held at 1, which costs power alone, and the inverted `stream_row` match of
-  `halfpel_interp`, which an induction proof in the unit runs shows can change no output. The
-  directed runs' lane clock check reports the first.
-* The first `make scan-shift-top` on these layouts stopped in Verilator's hierarchical build
-  (`ar` found no object files for the archive); run again unchanged, it passed.
-* Four APB read-data outputs leave their drivers at up to 404 ps of path delay in flat timing and
-  up to 375.8 ps of slew in `top_route_15`; the sign-off does not judge a port's slew.
+* The threshold swap repair of the partition reads setup -844.4 ps after its swaps in
+  `part_route_10`, where the next stage and the sign-off read +10.5 ps on the same cells. The cause
+  is not known.
+* The top-level bench alone leaves two mutants of the top that no test at the ports can catch: a
+  lane's clock-gate enable held at 1, which costs power alone, and the inverted `stream_row` match
+  of `halfpel_interp`. An induction proof in the unit runs shows that the stream row is 0 outside
+  streaming, the only place where that mutant differs. The top's extra bench binds a clock gate
+  check into every gate cell and catches the first, which does not count at a release
+  (`runs/mutants_5.rst`).
+* Four APB read-data outputs reach their ports with up to 375.8 ps of slew in `top_route_15`. The
+  sign-off does not judge a port's slew.
 * At a release the partition's mutant bar binds on the design's own bench alone. Two more runs of
   the top-level bench in the partition's list (`test=order`, `test=test_mode`) raise it from 25 to
   27 of 30 (90.0%, `runs/mutants_4.rst`), and the partition's sign-off in release run 3 read the
@@ -96,7 +107,7 @@ module and its causes. Nothing is padded and no function is cut.
 * `runs/signoff.csv` still holds the figures of `runs/signoff_4.rst`. Release run 3 recorded
   with `--record` in its own build, and its figures are copied into `runs/release_3.rst`.
 
-The RTL was frozen at commit 9d5e609 (specification, section RTL freeze). Six changes came after
+The RTL was frozen at commit 9d5e609 (specification, section RTL freeze). Seven changes came after
 it, each from a failing directed test, a review case or a report, and the specification lists
 them.
 
@@ -109,7 +120,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff` on both levels (lock, design, bench, mutants and coverage), the model
 self-check, the partition unit runs, the partition flow through global placement with its
 checks, and `signoff run --early` at both levels. `.ci/run` passed from a clean clone of commit
-55a5f82 in about 17 minutes, beside the top's sign-off of release run 3.
+aa798bd in 15 min 6 s, beside a partition route at 8 threads.
 
 The physical flow is driven by make, one database per stage:
 
