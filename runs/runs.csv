@@ -85,3 +85,7 @@ release_3,mfsr_part,whole sign-off at commit e74375f with stage 5_6_hold (SIGNOF
 release_3,mfsr_top,whole sign-off at commit e74375f (SIGNOFF OPEN; ir under its tool row),14778,20723,92.12,22.8,0.0,10.6,0,0,306878,release_3.rst
 release_3,both,make flat-timing and make top-ir at commit e74375f (pass; top-ir 1.88% and 1.88%),,,,10.3,0.0,7.8,,,,release_3.rst
 mutants_5,mfsr_top,mutants with the clock gate check in an extra bench (30 of 30; 29 of 30 by the top-level bench alone),,,,,,,,,,mutants_5.rst
+release_4,mfsr_part,main route at its bound of 40 passes (clean clone of 5e1697a),65545,,,,,,,3,34333,release_4.rst
+release_4,mfsr_part,route ECO held 1 violation from pass 5 to pass 43 and was stopped,,,,,,,,1,34333,release_4.rst
+release_4 eco trial 1,mfsr_part,route ECO on the run's 5_2_route.odb with 284 nets near the markers unrouted (531 violations at pass 7; stopped),,,,,,,,531,34333,release_4.rst
+release_4 eco trial 2,mfsr_part,route ECO on the run's 5_2_route.odb with 59 short nets near the markers unrouted (8 violations at pass 15),,,,,,,,8,34333,release_4.rst
