@@ -77,11 +77,11 @@ route bounded at 20 passes.
      - 2,824, 1,077, 858, 638, 576, 546, 541, 531 (stopped)
    * - the short nets (all pins within 6 um) of every cell within 0.5 um of a marker
      - 2 + 59
-     - 376, 267, 192, 98, 87, 87, 59, 58, 58, 26, 25, 25, 10, 9, 8, 8 (pass 15 at 10:09 UTC)
+     - 376, 267, 192, 98, 87, 87, 59, 58, 58, 26, 25, 25, 10, 9, 8, 8, 7, 1 (stopped after pass 17, at 10:10 UTC)
 
 Neither trial cleared the spot faster than the stage as committed, which reached one violation in
 five passes. Rerouting whole nets brought in new violations along their length, and with the short
-nets alone the route still needed more than 15 passes for what remained. Both changes were left
+nets alone the route needed 17 passes to come down to one violation. Both changes were left
 out of the flow.
 
 The cause is the spot itself, and it recurs in every clean rebuild: the pins of a dense column of

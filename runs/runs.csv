@@ -88,4 +88,4 @@ mutants_5,mfsr_top,mutants with the clock gate check in an extra bench (30 of 30
 release_4,mfsr_part,main route at its bound of 40 passes (clean clone of 5e1697a),65545,,,,,,,3,34333,release_4.rst
 release_4,mfsr_part,route ECO held 1 violation from pass 5 to pass 43 and was stopped,,,,,,,,1,34333,release_4.rst
 release_4 eco trial 1,mfsr_part,route ECO on the run's 5_2_route.odb with 284 nets near the markers unrouted (531 violations at pass 7; stopped),,,,,,,,531,34333,release_4.rst
-release_4 eco trial 2,mfsr_part,route ECO on the run's 5_2_route.odb with 59 short nets near the markers unrouted (8 violations at pass 15),,,,,,,,8,34333,release_4.rst
+release_4 eco trial 2,mfsr_part,route ECO on the run's 5_2_route.odb with 59 short nets near the markers unrouted (1 violation after pass 17; stopped),,,,,,,,1,34333,release_4.rst
