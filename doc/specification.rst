@@ -781,6 +781,13 @@ with LVT buffers, and the ``clk`` pin of each partition hangs on the trunk level
 its column. The ``pclk`` tree starts after the port buffer and repeater of ``pclk`` (see
 Placement).
 
+The tree builder is asked for leaves of at most 20 registers within 40 um, but it may leave a
+register farther from its buffer, mostly in a tap with few registers. A register whose clock pin
+is more than 40 um from the buffer that drives it is moved to a copy of that buffer, driven from
+the same input and placed at the mean of that buffer's far registers. In run 6 the tree left one
+register 81 um from its buffer, and its clock pin read 68.1 ps at the typical corner, against the
+sign-off limit of 60 ps; on the same placement the rule copies five buffers for eight registers.
+
 The tree is balanced in two steps, with ``BUFx4`` delay buffers counted at 25 ps each:
 
 1. Each tap whose registers arrive early gets delay buffers ahead of it, until the mean arrival of

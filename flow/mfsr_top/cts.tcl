@@ -143,6 +143,59 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer -buf_list $clo
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# far register clock pins
+# a register clock pin more than the clustering diameter (40 um) from the buffer that drives it
+# goes to a copy of that buffer, driven from the buffer's input and placed at the mean of that
+# buffer's far pins. In run 6 the tree put one pin of tap clock_trunk_3_2 81 um from its buffer,
+# whose three siblings stood at the same spot, and that pin read 68.1 ps of slew at the typical
+# corner, against 60
+set leaf_reach [expr {40.0 * $dbu}]
+set far_pins [dict create]
+foreach iterm $register_sinks {
+  set driver {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "clock: [[$iterm getInst] getName] has no clock driver after the tree"
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+    dict lappend far_pins $driver $iterm
+  }
+}
+set split_buffers 0
+dict for {driver iterms} $far_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name clock_split_$split_buffers
+  incr split_buffers
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set split_net [odb::dbNet_create $block $name]
+  $split_net setSigType CLOCK
+  [$copy findITerm Y] connect $split_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $split_net
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    puts [format "clock: %s from %s (%.1f um) to %s" [[$iterm getInst] getName] [$driver getName] \
+      [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] $name]
+  }
+}
+puts "clock: $split_buffers buffer copies for register clock pins over [expr {$leaf_reach / $dbu}] um from their buffer"
 detailed_placement
 estimate_parasitics -placement
 
