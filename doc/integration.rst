@@ -250,8 +250,7 @@ Bump sites alternate between VDD and VSS on a 21.6 um grid, so that the sites of
 configuration of the top lists all sites (``signoff/mfsr_top.toml``, written by
 ``make top-bumps``).
 
-Under the sustained workload a partition draws 108.80 mW and the block 879.16 mW (release run 3).
-In run 6 the partition drew 108.81 mW.
+Under the sustained workload a partition draws 108.81 mW (run 6) and the block 879.30 mW (run 7).
 In ``signoff_4`` 83.4 mW of a partition's power was in the macros, which count 3 mW each at full
 load on top of their simulated power.
 
@@ -281,19 +280,19 @@ top. The top takes the larger share because the macro row of each partition draw
      - run 6
    * - top, ``make top-ir``
      - 2.2%
-     - 1.88%
-     - 1.88%
-     - release run 3
+     - 1.84%
+     - 1.85%
+     - run 7
    * - sum of the two rows above
      - 3%
-     - 2.22%
-     - 2.23%
+     - 2.18%
+     - 2.20%
      -
    * - top, sign-off's ``ir`` check
      - 2.2%
      - 4.74%
      - 3.93%
-     - release run 3
+     - run 7
 
 The sum is an upper bound, because the worst spot of the top lies at the south input buffers at the
 foot of the middle channel, where the share of the partitions is nil. The analysis of the sign-off
@@ -398,6 +397,10 @@ side is early. The balance is computed without derates (``flow/mfsr_top/cts.tcl`
      - 890.2 ps
      - 882.9 ps
      - release run 3
+   * - after balancing, slow corner, placement estimate
+     - 881.4 ps
+     - 882.9 ps
+     - run 7
    * - both levels timed flat, slow corner
      - 897.6 ps
      - 881.9 ps
@@ -606,10 +609,9 @@ Some figures rest on models and are estimates:
 Known misses
 ------------
 
-The partition gives SIGNOFF PASS in run 6, as in release run 3. The top gave SIGNOFF OPEN in
-release run 3 with only the static drop open, under a row of ``signoff/pending`` that names the
-analysis as the cause, and has not been signed off on its present RTL, so the block is not signed
-off. Thin margins are listed too.
+The partition gives SIGNOFF PASS in run 6, as in release run 3. The top gives SIGNOFF OPEN in
+run 7, on its present RTL, with only the static drop open, under a row of ``signoff/pending`` that
+names the analysis as the cause, so the block is not signed off. Thin margins are listed too.
 
 .. list-table::
    :header-rows: 1
@@ -623,9 +625,9 @@ off. Thin margins are listed too.
    * - ``mfsr_top``
      - static drop
      - 4.74% VDD and 3.93% VSS by the sign-off's analysis, which feeds each partition's current at
-       the middle of its pins, and 1.88% and 1.88% by ``make top-ir``
+       the middle of its pins, and 1.84% and 1.85% by ``make top-ir``
      - 2.2%
-     - release run 3
+     - run 7
    * - ``mfsr_part``
      - clock-pin slew
      - 61.8 ps on ``u_halfpel_interp.count_sample[11]``, 3 pins over, in release run 5, on a leaf
@@ -634,15 +636,21 @@ off. Thin margins are listed too.
      - release run 5, run 6
    * - ``mfsr_top``
      - port skew, margin
-     - 23.0 ps. In ``top_route_16`` the trunk's east half was clocked about 40 ps after its west
+     - 23.9 ps. In ``top_route_16`` the trunk's east half was clocked about 40 ps after its west
        half and the skew read 42.5 ps
      - 50 ps
-     - release run 3, ``top_route_16``
+     - run 7, ``top_route_16``
+   * - ``mfsr_top``
+     - clock-pin slew
+     - 68.1 ps on ``u_stripe_dist.stage_valid[1]``, 81 um from its buffer, in run 6; 41.0 ps in
+       run 7, where the tree stage moved it to a copy of its buffer
+     - 60 ps
+     - run 6, run 7
    * - both, flat
      - hold, margin
-     - +7.8 ps at the fast corner
+     - +7.6 ps at the fast corner
      - 0 ps
-     - release run 3
+     - run 7
    * - ``mfsr_part``
      - routing
      - the last violations of the detailed route stayed beside the M5 supply straps at x = 24.0 to
@@ -653,13 +661,15 @@ off. Thin margins are listed too.
    * - ``mfsr_top``
      - routing
      - one M3 spacing violation beside the M3 landing of a VSS stack from M2 to M7 at
-       (15.7, 156.1) um, through the eight passes of the hold ECO
+       (15.7, 156.1) um, through the eight passes of the hold ECO, in release run 5; in run 7 one
+       M3 spacing to VSS at (771.62, 166.34) um after the main route, cleared by the hold ECO's
+       route in its last allowed pass
      - none
-     - release run 5
+     - release run 5, run 7
    * - ``mfsr_top``
      - drc
      - 12,418 markers of M4.W.3 (M4 vertical width an even multiple of the minimum) on the M4 layer
        of the partition's vias from its M5 straps to the macros' M4 rails, 0.096 um tall; cut to
-       0.024 um in run 6, where the top's drc has not run yet
+       0.024 um from run 6 on; no marker beyond the stock rules in run 7, on 626 of 3,128 windows
      - none
-     - release run 5
+     - release run 5, run 7

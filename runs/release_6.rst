@@ -157,3 +157,6 @@ items of ``clocks`` failed was not read before this record, and drc, mutants and
 not come in. The project's light checks that had finished passed: ``slvt-share`` (3.44%
 partition, 4.73% top, 3.49% block), ``utilization`` (56.05%), ``channel-widths`` (2.322 um) and
 ``latency`` (7 cycles). The scan, four-state, flat-timing and ``top-ir`` checks had not finished.
+The sign-off was stopped during drc at 07:22 UTC. Its log, read afterwards, gives the two
+failed items, ``slew/func/TT`` and ``slew/shift/TT`` on one clock pin; run 7 took it up
+(``runs/release_7.rst``).

@@ -102,3 +102,8 @@ release_6,mfsr_part,stage 5_5_repair (65 threshold swaps; flow estimate after th
 release_6,mfsr_part,stage 5_6_hold (87 buffers; route converged to 0 in pass 7),,,,,,,,0,34333,release_6.rst
 release_6,mfsr_part,whole sign-off at commit 10c38ca (SIGNOFF PASS),65500,75888,61.12,10.1,0.0,6.8,,0,34333,release_6.rst
 release_6,mfsr_top,main route converged to no violation in pass 6 (frame_seq with per-partition band counts),15288,,,,,,,0,306878,release_6.rst
+release_6,mfsr_top,whole sign-off at commit 10c38ca (stopped during drc; clocks failed on one clock pin at 68.1 ps at the typical corner),15280,,,,,,,,306878,release_7.rst
+run_7,mfsr_top,main route from 4_cts at commit bfa05da (far clock pins on buffer copies; 1 violation at its 8-pass bound),,,,,,,,1,306878,release_7.rst
+run_7,mfsr_top,hold ECO (187 buffers; route converged to 0 in pass 7),,,,20.4,0.0,8.4,,0,306878,release_7.rst
+run_7,mfsr_top,whole sign-off at commit cebb588 (SIGNOFF OPEN; ir under its tool row),15280,21606,92.15,30.1,0.0,10.1,0,0,306878,release_7.rst
+run_7,both,make flat-timing at commit cebb588 (pass in both modes),,,,10.5,0.0,7.6,,,,release_7.rst

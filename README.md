@@ -11,68 +11,55 @@ register file and frame sequencing. Each partition keeps its window buffers in f
 
 ![mfsr_top after detailed route](doc/images/mfsr_top.png)
 
-The block as routed (run `top_route_16`, flow of commit e2345d9): the eight partitions as their
-abstracts, the spine between the rows with the stream ports on the west and east edges, and,
-crossing the lower row from the south edge, the APB and test inputs up the middle channel and the
+The block as routed (run 7, `runs/release_7.rst`, top flow of commit bfa05da): the eight
+partitions as their abstracts, the spine between the rows with the stream ports on the west and
+east edges, and, crossing the lower row from the south edge, the APB and test inputs up the middle channel and the
 scan outputs of the two middle columns. The partition's own picture is in the integration notes.
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been marked.
 
-The last run in which both levels passed their sign-off but for the top's static drop is release
-run 3 (`runs/release_3.rst`, commit e74375f): `mfsr_part` SIGNOFF PASS and `mfsr_top` SIGNOFF OPEN,
-with `ir` under a `tool:` row of `signoff/pending` (see Known misses). It was not a release,
-because its stages came from two checkouts.
-
-Release run 5 (`runs/release_5.rst`, commit 2eadc2b) failed the partition on clock-pin slew alone
-(61.8 ps against 60 ps) and the top on one router violation and on 12,418 M4.W.3 markers of the
-partition's macro-grid vias.
-
-Run 6 (`runs/release_6.rst`) rebuilt the partition on a new machine with the macro-grid vias cut
-to the height of their cuts, its stages up to `5_3_eco` from commit 6cb3c03 and the later ones
-from commit c36c888, whose partition inputs up to that stage are the same. The partition gives
-SIGNOFF PASS: setup +10.1 ps, hold +6.8 ps, clock-pin slew 53.5 ps, with the leaf copy of the
-clock ECO in place. Its main route kept one violation in the hot spot of runs 1, 3 and 4, which
-the clock ECO's cell move shifted and the hold stage's route cleared. The run is not a release,
-because it was not made from one checkout. The top, whose RTL now counts the bands of each
-partition separately (`frame_seq`), was routed again on the new partition (no violation after
-pass 6). Its sign-off had not finished when this was written: slack, routing, lvs and bench had
-passed, and `clocks` had failed on two items not yet read, so the present top RTL has no sign-off
-verdict yet. The figures below are those of the runs that each row names.
+In run 7 (`runs/release_7.rst`), on the present RTL, `mfsr_part` gives SIGNOFF PASS and `mfsr_top`
+SIGNOFF OPEN: 28 checks passed, `levels` among them, and `ir` is open under a `tool:` row of
+`signoff/pending` (see Known misses). Flat timing, `make top-ir`, the scan, four-state and the
+other project checks passed on the same layout. The partition was built and signed off in run 6
+(`runs/release_6.rst`, stages from commits 6cb3c03 and c36c888, whose partition inputs equal
+those of the present tree); in the same clone the top's stages up to `3_place` ran at commit
+10c38ca, those from `4_cts` on at bfa05da, and its sign-off at cebb588. These runs are not a release, because they were not made
+from one checkout.
 
 ## Targets and results
 
 Partition figures come from the sign-off of run 6 (`runs/release_6.rst`, SIGNOFF PASS). Top
-and flat figures come from release run 3 at commit e74375f (`runs/release_3.rst`), on the top RTL
-before the per-partition band counts of `frame_seq`, and on an earlier partition, unless a row
-names another run. No sign-off of the top on its present RTL has been run.
+and flat figures come from run 7 (`runs/release_7.rst`), on the present RTL and run 6's
+partition, unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN on its earlier RTL, with `ir` open under its `tool:` row, and not run on its present RTL | partition run 6; top release run 3 |
-| cycles per block, sustained workload | at most 180 | 156.9 | partition run 6; top `signoff_5` |
-| window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency`, release run 3 |
-| partition utilization (cells, taps, macros over core) | 56% | 56.05% from the scan netlist, 61.12% as routed | `make utilization`, release run 3; run 6 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 passed with `levels`, `ir` open under its `tool:` row | partition run 6; top run 7 |
+| cycles per block, sustained workload | at most 180 | 156.9 | partition run 6; top run 7 |
+| window read address to running minimum | at most 7 cycles | 7 at `CANDIDATES` 4, 5, 6 | `make latency`, run 7 |
+| partition utilization (cells, taps, macros over core) | 56% | 56.05% from the scan netlist, 61.12% as routed | `make utilization`, run 7; run 6 |
 | partition outline | about 3:2 | die 227.07 x 151.20 um (34,333.0 um2), core 222.75 x 146.88 um (32,717.5 um2), frozen | run 6 |
-| top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um, spine 27.0 um | `make channel-widths`, release run 3 |
-| channels between partitions | at most 10 um | 2.322 um | `make channel-widths`, release run 3 |
+| top outline | two rows of four around the spine | die 919.566 x 333.720 um (306,877.6 um2), core 915.246 x 329.400 um, spine 27.0 um | `make channel-widths`, run 7 |
+| channels between partitions | at most 10 um | 2.322 um | `make channel-widths`, run 7 |
 | partition setup and hold, slow and fast corners | no negative slack | setup +10.1 ps (slow), hold +6.8 ps (fast), both modes | run 6 |
-| top setup and hold, slow and fast corners | no negative slack | setup +22.8 ps (slow), hold +10.6 ps (fast), both modes | release run 3 |
-| flat timing across both levels | no negative slack | pass in both modes at both corners: setup +10.3 ps (func, slow), hold +7.8 ps (func, fast); no warning | `make flat-timing`, release run 3 |
-| clock-pin slew at the typical corner | at most 60 ps | partition 53.5 ps, top 43.2 ps | partition run 6; top release run 3 |
-| port registers around their mean clock arrival | within 50 ps | partition 13.4 ps, top 23.0 ps | partition run 6; top release run 3 |
-| SLVT share | at most 25% of cells | 3.42% partition, 5.29% top, 3.48% for the block | `make slvt-share`, release run 3 |
+| top setup and hold, slow and fast corners | no negative slack | setup +30.1 ps (slow), hold +10.1 ps (fast), both modes | run 7 |
+| flat timing across both levels | no negative slack | pass in both modes at both corners: setup +10.5 ps (func, slow), hold +7.6 ps (func, fast); no warning | `make flat-timing`, run 7 |
+| clock-pin slew at the typical corner | at most 60 ps | partition 53.5 ps, top 41.0 ps | partition run 6; top run 7 |
+| port registers around their mean clock arrival | within 50 ps | partition 13.4 ps, top 23.9 ps | partition run 6; top run 7 |
+| SLVT share | at most 25% of cells | 3.44% partition, 4.70% top, 3.49% for the block | `make slvt-share`, run 7 |
 | partition cells | 64,874 planned at `CANDIDATES` = 4 | 65,500 synthesized, 75,888 placed with taps and fill | run 6 |
-| top cells of its own | about 12,000 planned | 15,288 synthesized from the present RTL (run 6); 14,778 synthesized and 20,723 placed from the earlier RTL (release run 3) | run 6; release run 3 |
-| power, sustained workload | | 108.81 mW a partition (run 6), 879.16 mW for the block (release run 3) | partition run 6; top release run 3 |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.34% VDD, 0.35% VSS (run 6); top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.88% VDD and 1.88% VSS with the partition's own pin currents (worst at the south input port buffers) | partition run 6; top release run 3 and `make top-ir` |
-| routing, drc, lvs | clean | partition: no router violation, no drc marker beyond the stock rules, no short or open (run 6); top: the same in release run 3, where its drc ran on 626 of its 3,128 windows | partition run 6; top release run 3 |
-| coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | partition run 6; top `signoff_5`, `mutants_4` |
-| mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95% by its own bench on the present RTL (100% with the extra bench); partition 90% and 100% | top `.ci/run` at commit 10c38ca; partition run 6 |
-| scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8 (8,666 flops); top 37 of 37 (72,789 flops) | `make scan-shift-part scan-shift-top`, release run 3 |
-| scan inputs reach only SI pins under `scan_en` | proved from both netlists | pass | `make scan-in-paths`, release run 3 |
-| no unknown control output after reset | four-state simulation | pass, 66 signals | `make four-state`, release run 3 |
+| top cells of its own | about 12,000 planned | 15,280 synthesized, 21,606 placed | run 7 |
+| power, sustained workload | | 108.81 mW a partition, 879.30 mW for the block | partition run 6; top run 7 |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.34% VDD, 0.35% VSS (run 6); top 4.74% VDD and 3.93% VSS with each partition's current fed at the middle of its pins (open, `tool:` row), 1.84% VDD and 1.85% VSS with the partition's own pin currents (worst at the port buffers of the south inputs) | partition run 6; top run 7 and `make top-ir` |
+| routing, drc, lvs | clean | no router violation, no drc marker beyond the stock rules, no short or open at either level; the top's drc ran on 626 of its 3,128 windows | partition run 6; top run 7 |
+| coverage, lines and branches | at least 90% at both levels | 100% and 100% at both levels | partition run 6; top run 7 |
+| mutants caught | 26 of 30 and 14 of 20 in control logic | top 96.7% and 95% by its own bench (100% with the extra bench); partition 90% and 100% | top run 7; partition run 6 |
+| scan chains, shift simulation | every chain unloads what was loaded | partition 8 of 8 (8,666 flops); top 37 of 37 (72,853 flops) | `make scan-shift-part scan-shift-top`, run 7 |
+| scan inputs reach only SI pins under `scan_en` | proved from both netlists | pass | `make scan-in-paths`, run 7 |
+| no unknown control output after reset | four-state simulation | pass, 66 signals | `make four-state`, run 7 |
 
 `CANDIDATES` is 4. The specification (section Size) gives the planned size, the count per
 module and its causes. Nothing is padded and no function is cut.
@@ -83,18 +70,27 @@ module and its causes. Nothing is padded and no function is cut.
   node tied to the middle of each of its M6 supply pins, and reads 4.74% on VDD and 3.93% on VSS
   against 2.2%. The `ir` check stays under a `tool:` row of `signoff/pending`, and `make top-ir`
   stands in for it: the same analysis with each partition's current fed where the partition's
-  own analysis feeds its pins reads 1.88% on VDD and 1.88% on VSS in release run 3, against 1.10%
+  own analysis feeds its pins reads 1.84% on VDD and 1.85% on VSS in run 7, against 1.10%
   computed in the specification (section Static drop of the top) for the partitions' share.
+  signoff 1.6d, run on the `ir` check alone, read the same 4.74% and 3.93%.
+* The top's clock-pin slew, now passed: in run 6 the tree builder left one register 81 um from
+  its buffer in a tap of 34 registers, and its clock pin read 68.1 ps at the typical corner
+  against 60 ps. The tree stage now moves each register over 40 um from its buffer to a copy of
+  that buffer (specification, section Top clock tree), and run 7 read 41.0 ps.
 * The partition's clock-pin slew, now passed: in release run 5 three bits of `count_sample` read
   61.8 ps at the typical corner against 60 ps, on a leaf buffer 50 um away. In run 6 stage
   `5_4_clock` copied `clkbuf_leaf_9` for seven pins of `row_index` and moved six other pins to
   nearer leaves, and the sign-off read 53.5 ps.
 * The top's detailed route: in release run 5 one M3 spacing violation stayed beside the M3 landing
   of a VSS stack from M2 to M7 at (15.7, 156.1) um, through the eight passes of the hold ECO. The
-  top's stacks are not on the routing grid. In run 6 the top's main route converged in pass 6.
+  top's stacks are not on the routing grid. In run 6 the top's main route converged in pass 6. In
+  run 7 it left one M3 spacing between a signal and VSS at (771.62, 166.34) um at its bound of
+  eight passes, and the hold ECO's route, which routes such nets again, reached 0 in its eighth
+  and last allowed pass.
 * The partition's macro-grid vias: in release run 5 the top's drc read 12,418 markers of rule
   M4.W.3 on the 0.096 um M4 layer of the vias from the M5 straps to the macros' M4 rails. The
-  floorplan now cuts that layer to the 0.024 um of the cut row. No top drc has run on it yet.
+  floorplan now cuts that layer to the 0.024 um of the cut row, and the top's drc in run 7 read
+  no marker beyond the stock rules on the 626 windows that it ran.
 * The partition's route hot spot beside the via columns of the M5 strap pair at x = 24.1 to
   24.4 um, y = 91 to 97 um, among a column of `OA211x2` cells on one 24-load net. Release runs 1,
   3, 4 and 6 kept violations there after the main route, release run 5 none. In run 6 the clock
@@ -104,8 +100,8 @@ module and its causes. Nothing is padded and no function is cut.
   on M6 and its east ones on M4, so the east half was clocked about 40 ps later and the port skew
   read 42.5 ps against 50 ps. Release run 3 read 23.0 ps.
 * Thin margins: the partition's setup at the slow corner is +10.1 ps and its hold at the fast
-  corner +6.8 ps in run 6, where flat timing has read 4 to 6 ps worse than the partition alone.
-  Flat hold read +7.8 ps in release run 3, and flat timing has not run on run 6's partition.
+  corner +6.8 ps in run 6. Flat timing has read 4 to 6 ps worse than the partition alone in
+  earlier runs; in run 7 it read hold +7.6 ps (func, fast) and setup +10.5 ps (func, slow).
 * The threshold swap repair of the partition read setup -844.4 ps after its swaps in
   `part_route_10` and -861.1 ps in release run 5, where the next stage and the sign-off read
   +10.5 ps on the same cells. Run 6 read +10.3 ps there. The cause is not known.
@@ -115,16 +111,17 @@ module and its causes. Nothing is padded and no function is cut.
   streaming, the only place where that mutant differs. The top's extra bench binds a clock gate
   check into every gate cell and catches the first, which does not count at a release
   (`runs/mutants_5.rst`).
-* Four APB read-data outputs reach their ports with up to 375.8 ps of slew in `top_route_15`. The
+* Four APB read-data outputs reach their ports with up to 375.8 ps of slew in `top_route_15`; in
+  run 7 the flow's route repair listed `apb_prdata[0]` at 331.2 ps against its own 280 ps. The
   sign-off does not judge a port's slew.
 * At a release the partition's mutant bar binds on the design's own bench alone. Two more runs of
   the top-level bench in the partition's list (`test=order`, `test=test_mode`) raise it from 25 to
   27 of 30 (90.0%, `runs/mutants_4.rst`), and the partition's sign-off in release run 3 read the
   same. Mutants 4, 13 and 30 survive, and 105 (control) is caught only by the partition's extra
   bench.
-* `runs/signoff.csv` holds the partition's figures of run 6 and the top's of `runs/signoff_4.rst`.
+* `runs/signoff.csv` holds the partition's figures of run 6 and the top's of run 7.
 
-The RTL was frozen at commit 9d5e609 (specification, section RTL freeze). Seven changes came after
+The RTL was frozen at commit 9d5e609 (specification, section RTL freeze). Eight changes came after
 it, each from a failing directed test, a review case or a report, and the specification lists
 them.
 
